@@ -221,7 +221,8 @@ Mesh stop ports
    * - ``ms_idle``
      - in
      - 1
-     - high when no read of this block is outstanding in the mesh
+     - high when no read of this block is outstanding in the mesh; a read
+       is outstanding until its beat 1 has transferred
 
 The mesh stop returns each line as two consecutive transfers on the fill link,
 beat 0 then beat 1 of the same id, with no other beat between them. It may
@@ -508,8 +509,9 @@ Registers
 Addresses are byte addresses, and bits 1:0 are ignored. A write and a read can
 be in progress at once, each one at a time. ``axi_awready`` and
 ``axi_wready`` are high together for one cycle, in the cycle after one in
-which both valid inputs were high and no write response was pending, so the
-address and data transfer together. ``axi_bvalid`` follows in the next cycle.
+which both valid inputs were high and no write response was left pending at
+its end (a response transferred in that cycle does not count), so the address
+and data transfer together. ``axi_bvalid`` follows in the next cycle.
 ``axi_arready`` is high when no read data is pending, and ``axi_rvalid``
 follows in the next cycle. Byte lanes with a low strobe keep their value. A
 write to a read-only or unused address has no effect and answers SLVERR

@@ -1,0 +1,10 @@
+include flow/flow.mk
+include murphi/model.mk
+
+SIGNOFF_THREADS = 4
+
+.PHONY: test bench mutants
+test: bench ci-flow
+
+bench:
+	signoff run signoff/akermanite_fq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_THREADS)

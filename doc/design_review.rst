@@ -1,0 +1,159 @@
+Akermanite-FQ design review
+===========================
+
+The plan went through its design review before any design work, against
+the requirements and the plan alone. The review worked concrete cases through the plan by reading
+and arithmetic, and nothing was run for it. Ordinary traffic, limits, errors
+and mode changes, and the area, pin, timing, clock and power budgets were all
+covered. Only faults that could be shown with a failing case were kept. The
+plan was changed for every finding except F12.
+
+The last column names the test or run that covers each finding. It records
+no result. Bench runs are named by their plusarg, the protocol models run
+with ``make model``, and flow results go to ``runs/``. An entry marked
+*planned* names a run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - When beats of several lines interleave (A0 B0 C0 A1 B1 C1), each line
+       needs a free cycle in both fill macros and there is one output
+       register, so the drain falls to one line per three or four cycles.
+     - serious
+     - The mesh stop sends a line as two consecutive beats, beat 0 first.
+       Beat 0 is held in a register, and in beat 1's cycle the line is
+       written to both macros or straight into a free output register. The
+       drain reads both macros in one cycle. A beat out of order is a
+       counted error.
+     - ``test=workload`` (``fill_rate_pct`` with back-to-back lines and
+       ``db_wr_ready`` stalls outside the window) and ``test=completion``
+       (beat-order error case)
+   * - F2
+     - A demand merges after the waiter slots were read and is never woken
+       (last beat at 100, slots read at 101, drain held by ``db_wr_ready``,
+       merge at 103).
+     - serious
+     - An entry is closed to merges when its last beat is accepted, and
+       later demands get retry.
+     - ``test=lookup`` (a demand in every cycle from the last beat to the
+       release) and ``murphi/fq_pipeline.m``
+   * - F3
+     - The wake-up and install notice reach the tag pipeline before the
+       data-bank write, so the replayed request reads stale data.
+     - serious
+     - One completion order: last beat and close, ``db_wr`` transfer, waiter
+       reads, notice and wake-ups, release.
+     - ``test=completion``, ``murphi/fq_messages.m`` and
+       ``murphi/fq_pipeline.m``
+   * - F4
+     - Waiter slot 0 takes every allocation and every completion, so its
+       macro saturates at one line per two cycles and completions starve.
+     - serious
+     - Slot k of entry e is in waiter macro (e + k) mod 4. A completion read
+       wins over a waiter write, which waits in a write buffer that forwards
+       to reads.
+     - ``test=workload`` and ``murphi/fq_pipeline.m``
+   * - F5
+     - A promotion queued behind demand reads goes out after the line has
+       returned and the entry was reused, and promotes the wrong read.
+     - serious
+     - A promotion is sent only while no beat of the line has arrived, a
+       queued one is cancelled at the first beat, and an entry is not
+       released while a promotion for it is queued.
+     - ``test=promote`` and ``murphi/fq_messages.m``
+   * - F6
+     - After a core reset alone, fills for reads sent before the reset land
+       in reused entries and corrupt new lines.
+     - serious
+     - New input ``ms_idle``. After a core reset nothing is allocated until
+       it is high, and fills arriving meanwhile are accepted and dropped.
+     - ``test=core_reset`` and ``murphi/fq_messages.m``
+   * - F7
+     - The filter macros are not cleared at reset, so from all-ones or random
+       contents prefetches are dropped wrongly and a four-state simulation
+       sees an unknown answer.
+     - serious
+     - A valid bit per filter word in flops, cleared in one cycle by reset and
+       by the generation swap. An invalid word reads as zero and is written
+       without a read. There is no clear sweep.
+     - ``test=filter``, the sign-off gate simulation from all ones
+       (gatesim), and the four-state Icarus simulation, a project script
+       (*planned*, first full pass)
+   * - F8
+     - With the queue full and a prefetch every cycle, each freed entry goes
+       to a prefetch and a demand can be retried forever.
+     - serious
+     - A prefetch allocates only while more free entries remain than a
+       demand reserve (register, reset value 4).
+     - ``test=full_queue``
+   * - F9
+     - A reset of one domain alone flips a toggle and makes a false interval
+       end in the other, with zero counts and spurious throttle messages.
+     - serious
+     - Each domain sees the other's synchronized reset as a level. While
+       either is in reset no event crosses, and either reset restarts the
+       interval in both. A source with no issued prefetches keeps its level.
+     - ``test=ctl_reset`` and ``test=core_reset``
+   * - F10
+     - The pins of fill buffer FB0 face straight into the filter row, and
+       422 nets must turn in a 4 um gap.
+     - serious
+     - A channel of at least 15 um east of the fill buffers' pin edge, with
+       the filter pairs east of it. Both fill buffers are mirrored so that
+       their pins face east.
+     - the CI floorplan check (channel width, orientation) and the
+       global-route congestion map at the pin edge (*planned*, first full
+       pass)
+   * - F11
+     - The prefetch's lookup operand was overwritten by the next prefetch,
+       and the filter bits were called registered while the timing table
+       read them from the macro.
+     - minor
+     - A stage register holds the prefetch between the filter read and the
+       lookup. The lookup takes the filter bits from the macro outputs, and
+       the spare answer cycle is kept for a register if needed.
+     - placed timing of the filter read path, in ``runs/`` (*planned*)
+   * - F12
+     - Setting ``ENTRIES`` toward 50,000 cells could add logic to reach a size
+       and lengthen the loop.
+     - minor
+     - No change. 32 to 64 is the accepted range and extra entries hold more
+       lines in flight. ``ENTRIES`` follows the cell estimate only as far as
+       the loop meets 1.111 ns at placement.
+     - first-synthesis cell count and placed loop slack, in ``runs/``
+       (*planned*)
+   * - F13
+     - The throughput figures counted answers, so retries kept them at 100
+       with a full queue.
+     - minor
+     - The figures count demand lookups answered allocate or merge,
+       prefetches answered admit or drop, and lines written to the data
+       banks. A retry never counts.
+     - ``test=workload`` figures
+   * - F14
+     - Two events toggled across to ``ctl_clk`` within one of its periods
+       cancel.
+     - minor
+     - Events are counted on ``clk``, and ``ctl_clk`` reads the counts.
+     - ``test=throttle``
+   * - F15
+     - M6 and M8 are both horizontal, so stacked vias land only where an M8
+       strap lies over an M6 strap of its own net.
+     - minor
+     - M8 straps are placed over M6 straps of their own net, with the stacks
+       outside the reserved M7 bands.
+     - sign-off grid and ir checks (*planned*, first full pass)
+
+The review also checked these budgets by arithmetic and found them met: the
+outline of 135 x 175 um at 51.9%, the west-edge pin count, every port budget
+at 1.111 ns, the macro paths with the 10% derate, the lookup loop at the slow
+corner before routing (positive at both periods, with about 100 ps to spare
+at 1.111 ns), the IR drop fed from M9, and B0 by Vt swaps alone. The plan
+derives each of these.
