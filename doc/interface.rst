@@ -419,7 +419,12 @@ indexed by ``h0`` and bank 1 by ``h1``, two XOR folds of the line address
 ``a``:
 
 * ``h0 = a[12:0] ^ a[25:13] ^ a[38:26] ^ {6'b0, a[45:39]}``
-* ``h1 = a[19:7] ^ a[32:20] ^ a[45:33] ^ {a[6:0], 6'b0}``
+* ``h1 = a[12:0] ^ {a[13], a[25:14]} ^ {a[27:26], a[38:28]} ^ {a[41:39], 6'b0, a[45:42]}``
+
+The second fold rotates each 13-bit field of the first by one more place, so
+the two indexes are independent except for their common parity. A fold of
+the same fields taken at other offsets would only rotate ``h0`` and give the
+second bank no new information.
 
 A line hits a generation when both its bits are set in that generation, and
 hits the filter when it hits either generation. After reset both generations
