@@ -1,5 +1,6 @@
 include flow/flow.mk
 include murphi/model.mk
+include tb/bench.mk
 
 SIGNOFF_THREADS = 4
 

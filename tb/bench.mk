@@ -28,6 +28,7 @@ $(BENCH_FAULTS_BUILD)/akermanite_fq_core.sv: rtl/akermanite_fq.sv | $(BENCH_FAUL
 
 $(BENCH_FAULTS_BUILD)/obj/bench: $(BENCH_FAULTS_BUILD)/akermanite_fq_core.sv $(BENCH_FAULTS_SHELL) \
                                  $(BENCH_FAULTS_RTL) $(BENCH_FAULTS_TB) design.json
+	@command -v jq > /dev/null || { echo "bench-faults: jq not found, design.json cannot be read"; exit 1; }
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(BENCH_FAULTS_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module akermanite_fq_tb --Mdir $(@D) -o bench \
@@ -37,6 +38,7 @@ $(BENCH_FAULTS_BUILD)/obj/bench: $(BENCH_FAULTS_BUILD)/akermanite_fq_core.sv $(B
 # A faulty run passes only on a last bench line of BENCH FAIL, and a clean run
 # only on BENCH PASS with no BENCH FAIL. A crash or a time-out fails either.
 bench-faults: $(BENCH_FAULTS_BUILD)/obj/bench
+	@test -n "$(BENCH_FAULTS_PERIOD)" || { echo "bench-faults: no clock period in design.json"; exit 1; }
 	@failed=0; \
 	for pair in $(addprefix 0:,$(BENCH_FAULTS_CLEAN)) $(BENCH_FAULTS); do \
 	  fault=$${pair%%:*}; test=$${pair#*:}; \
