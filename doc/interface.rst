@@ -25,7 +25,7 @@ Conventions
   any cycle. On links that we receive, we assume the same of the sender.
 * A line address is bits 51:6 of a 52-bit physical address (46 bits). Two
   requests are to the same line when their line addresses are equal.
-* ``ENTRIES`` is 48. Entry numbers run from 0 to ``ENTRIES`` - 1.
+* ``ENTRIES`` is 32. Entry numbers run from 0 to ``ENTRIES`` - 1.
 * All outputs come from registers, except the ready outputs, which are
   decoded from registers inside the block with no path from an input port.
 

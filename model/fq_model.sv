@@ -1,6 +1,6 @@
 package fq_model_pkg;
 
-  localparam int ENTRIES = 48;
+  localparam int ENTRIES = 32;
   localparam int SOURCES = 16;
   localparam int NEVER   = 1 << 30;
   localparam int PAST    = -(1 << 30);

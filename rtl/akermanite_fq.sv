@@ -1,6 +1,6 @@
 // Fill queue and prefetch pollution filter of one LLC slice.
 module akermanite_fq #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 32
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

@@ -1,6 +1,6 @@
 // Fill beats, line buffers, data bank writes, notices, wake-ups and release.
 module fq_fill #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

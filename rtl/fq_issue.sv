@@ -1,6 +1,6 @@
 // Line reads and promotions to the mesh stop, in strict class priority.
 module fq_issue #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

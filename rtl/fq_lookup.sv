@@ -1,6 +1,6 @@
 // Demand and prefetch lookup against the fill queue entries, with the free list.
 module fq_lookup #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -129,7 +129,7 @@ package fq_bench_pkg;
     int           gen_ev = 0;
     int           gen_use = 0;
     int           gen_pool = 50;
-    int           gen_pool_size = 24;
+    int           gen_pool_size = ENTRIES / 2;
     int           gen_src_max = 15;
     logic [45:0]  pool[$];
 
@@ -165,6 +165,7 @@ package fq_bench_pkg;
     logic [45:0]  ms_line = '0;
     int           inj_order = 0;
     int           inj_id = 0;
+    int           inj_other = 0;
 
     // AXI4-LITE MASTER
     typedef struct {
@@ -345,8 +346,13 @@ package fq_bench_pkg;
           end
         end else if (ms_phase == 1 && ms_inject.size() > 0 &&
                      (ms_inject[0] == INJ_BEAT0_INSIDE || ms_inject[0] == INJ_BEAT1_OTHER)) begin
-          if (ms_inject[0] == INJ_BEAT0_INSIDE) show_beat($urandom_range(1) ? ms_cur : $urandom_range(63), 0, 2);
-          else show_beat(ms_cur ^ (1 + $urandom_range(30)), 1, 2);
+          // Every second beat 1 of another id differs in bit 5 alone, which no entry number sets.
+          if (ms_inject[0] == INJ_BEAT0_INSIDE) begin
+            show_beat($urandom_range(1) ? ms_cur : $urandom_range(63), 0, 2);
+          end else begin
+            show_beat(ms_cur ^ ((inj_other % 2) ? 32 : 1 + $urandom_range(30)), 1, 2);
+            inj_other++;
+          end
         end else if (ms_phase == 1) begin
           if (c >= ms_gap_until && c >= ms_beat1_at) show_beat(ms_cur, 1, 1);
         end else begin
@@ -1202,7 +1208,8 @@ package fq_bench_pkg;
       foreach (lines[i]) ms_hold.delete(lines[i]);
       while ((ms_inject.size() > 0 || !model.idle()) && cycle < t0 + 1200) @(tick);
       bench_check(ms_inject.size() == 0 && model.idle(), "fill error round did not finish");
-      bench_check(ids == 40, $sformatf("%0d ids without a read next to outstanding ones, expected 40", ids));
+      bench_check(ids == 64 - ENTRIES / 2, $sformatf("%0d ids without a read next to outstanding ones, expected %0d", ids,
+                                                      64 - ENTRIES / 2));
       ms_gap_pct = 0;
       gap_round++;
     endtask
@@ -1328,9 +1335,9 @@ package fq_bench_pkg;
       axi_read(A_FILL_ERRORS, d);
       bench_check(d[15:0] == inj_order && d[31:16] == inj_id,
                   $sformatf("FILL_ERRORS %h after %0d order and %0d id errors injected", d, inj_order, inj_id));
-      bench_check(inj_order == 6 + 2 * 150 && inj_id == 4 + 2 * 149 + inj_planned && inj_planned == ENTRIES,
+      bench_check(inj_order == 6 + 2 * 150 && inj_id == 4 + 2 * (ENTRIES + 1 + 100) + inj_planned && inj_planned == ENTRIES,
                   $sformatf("injected %0d order and %0d id errors, planned %0d and %0d", inj_order, inj_id, 6 + 2 * 150,
-                            4 + 2 * 149 + inj_planned));
+                            4 + 2 * (ENTRIES + 1 + 100) + inj_planned));
       require('{CV_ERR_BEAT1_FIRST, CV_ERR_ID, CV_ERR_BEAT0_IN_LINE, CV_ERR_BEAT1_WRONG_ID, CV_DB_STALL, CV_NOTICE_STALL,
                 CV_WAKE_STALL});
     endtask
@@ -1485,16 +1492,16 @@ package fq_bench_pkg;
       ms_hold.delete(a[14]);
       wait_cycles(40);
 
-      // promotions queued together, twice, the second time above twenty entries held by demand lines
+      // promotions queued together, twice, the second time above twelve entries held by demand lines
       promotions_together();
-      for (int i = 0; i < 20; i++) begin
+      for (int i = 0; i < ENTRIES - 20; i++) begin
         b[i] = fresh();
         ms_hold[b[i]] = NEVER;
         dmd_at(b[i], 0);
       end
       wait_offers(60);
       promotions_together();
-      for (int i = 0; i < 20; i++) ms_hold.delete(b[i]);
+      for (int i = 0; i < ENTRIES - 20; i++) ms_hold.delete(b[i]);
       wait_cycles(80);
       promotion_every_entry();
       drain(600);
@@ -2255,7 +2262,7 @@ package fq_bench_pkg;
         gen_pool = 60 + $urandom_range(35);
       end
       traffic_off();
-      gen_pool_size = 24;
+      gen_pool_size = ENTRIES / 2;
       pool.delete();
     endtask
 

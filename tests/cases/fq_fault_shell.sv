@@ -1,6 +1,6 @@
 // Top shell around the block, renamed akermanite_fq_core, that spoils one port behaviour chosen by +fault.
 module akermanite_fq #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         ctl_clk,
