@@ -24,7 +24,7 @@ Sizes
 =============================  ==================================================
 item                           value
 =============================  ==================================================
-fill queue entries             ``ENTRIES`` = 48 (accepted range 32 to 64)
+fill queue entries             ``ENTRIES`` = 32 (accepted range 32 to 64)
 line address                   46 bits (52-bit physical address, 64-byte lines)
 requester record               28 bits, opaque, one word of a waiter macro
 prefetcher source              4 bits (16 sources)
@@ -39,6 +39,8 @@ cells                          about 50,000 (estimate)
 ``ENTRIES`` is set at the first synthesis to come nearest the cell estimate,
 but only as far as the lookup loop still meets 1.111 ns at placement. Extra
 entries hold more lines in flight, so no logic is added to reach a size. The
+first synthesis gave 63,992 cells at 48 entries and 52,965 at 32, so we set 32
+(see the run record of the first synthesis). The
 macros are at their full size from the first synthesis, and words above
 ``ENTRIES`` in the 64-word macros stay unused.
 
@@ -167,7 +169,7 @@ the next cycle's lookups see them. To keep the loop inside one cycle:
 * New entries come from a free list whose two head entries are registered,
   so no allocation searches the valid bits. Each cycle allows two allocations
   (one demand, one prefetch) and one release.
-* The entry array (about 48 x 60 flops) uses mux enables, not clock gates,
+* The entry array (about 32 x 60 flops) uses mux enables, not clock gates,
   and is placed as one compact group.
 
 .. list-table::
@@ -423,15 +425,16 @@ port buffer, well inside the 548 ps left at B0. The ports are not where
 timing is decided.
 
 **Lookup loop.** This is the path that sets the clock. The estimate for SS
-and LVT cells, before routing:
+and LVT cells, before routing, was made for 48 entries before the size was
+set, so it bounds the 32-entry array from above:
 
 =====================================================================  =====
 step                                                                   ps
 =====================================================================  =====
 clock to output of the port or entry register                          55
-address fan-out to 48 comparators                                      105
+address fan-out to 32 comparators                                      105
 46-bit equality compare                                                130
-hit reduction over 48 entries, demand against prefetch                 120
+hit reduction over 32 entries, demand against prefetch                 120
 merge or allocate decision (closed, waiters, free count, reserve)      150
 free-list head select and entry write enables                          115
 enable fan-out to about 60 flops of an entry                           100

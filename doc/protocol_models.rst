@@ -272,7 +272,7 @@ found four things that the plan or the specification did not settle:
 * **Write buffer.** With the decisions below no completion read ever needs
   forwarding from the write buffer or from a write in the same cycle, and one
   place in the buffer is always enough at the models' sizes. The model does
-  not bound the buffer at 48 entries. By arithmetic, a burst of demands that
+  not bound the buffer at 32 entries. By arithmetic, a burst of demands that
   all write one waiter macro, while completions read that macro every second
   cycle, adds one pending write every two cycles. The bound of one pending
   write per word given in the plan, section "Throughput", therefore stands
@@ -329,7 +329,7 @@ What the models leave out
   model, which has no cycle timing. Cycle-level cases, such as the merge of a
   demand accepted in beat 1's cycle, are checked only without reset, and the
   first cycle after a reset is not modelled.
-* Sizes. Two or three entries stand for 48, two requesters for any number,
+* Sizes. Two or three entries stand for 32, two requesters for any number,
   and ``RESERVE`` is 0 or 1 instead of its reset value of 4. Three entries
   released in one cycle need three lines in flight and are shown by argument
   only.
