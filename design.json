@@ -56,7 +56,7 @@
   "model": "model/fq_model.sv",
   "macros": ["fakeram7_64x28", "fakeram7_64x256", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": ["Feedback Directed Prefetching (Srinath et al.)"]}
 }

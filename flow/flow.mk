@@ -1,0 +1,135 @@
+FLOW_BUILD    = build/flow
+FLOW_THREADS  = 8
+FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/akermanite_fq/base
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# The platform's list, which the command line replaces, and DFFHQx4, which has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Up to placement only setup is repaired, so the slow corner alone (CORNER in
+# the configuration) is loaded. Two corners took global placement from 310 s to 450 s.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=
+
+FLOW_SLOW_LIBS = $(filter-out %FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+  $(foreach macro,fakeram7_64x28 fakeram7_64x256 fakeram7_256x32,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+FLOW_OPENROAD = FLOW_LIBS='$(FLOW_SLOW_LIBS)' openroad -no_init -no_splash -exit
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes. Each stamp holds a
+# hash of its inputs and of the stamp before it, and is rewritten only when
+# that hash changes.
+FLOW_SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/fq_clock_gate.sv flow/synth.tcl flow/abc.script \
+  flow/config.mk
+FLOW_FLOORPLAN_INPUTS = flow/akermanite_fq.sdc $(sort $(wildcard constraints/*.sdc)) flow/floorplan.tcl \
+  flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl flow/pins.tcl flow/layer_rc.tcl
+FLOW_PLACE_INPUTS     = flow/scan_stitch.tcl flow/supplies.tcl
+
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ $(if $(2),cat $(2);) sha256sum $(1); echo 'ENTRIES=$(ENTRIES) $(FLOW_DONT_USE)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: flow-inputs
+flow-inputs:
+
+$(FLOW_BUILD)/synth.stamp: flow-inputs
+	$(call flow_stamp,$(FLOW_SYNTH_INPUTS))
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp flow-inputs
+	$(call flow_stamp,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_BUILD)/synth.stamp)
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp flow-inputs
+	$(call flow_stamp,$(FLOW_PLACE_INPUTS),$(FLOW_BUILD)/floorplan.stamp)
+
+# STAGES
+.PHONY: synth floorplan global-place place
+synth: $(FLOW_BUILD)/synth.odb
+floorplan: $(FLOW_BUILD)/floorplan.odb
+global-place: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/placed.odb
+
+$(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.stamp
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_synth.odb $@
+
+# The SDC is read again here, so that a change of constraints alone needs no
+# new synthesis. The macros are placed with the floorplan, so the stock macro
+# placement step has nothing to do.
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp $(FLOW_BUILD)/synth.odb
+	cp flow/akermanite_fq.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan
+	cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+# The floorplan places every pin, so the stock steps that place the pins have nothing to do.
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/floorplan.odb
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $@
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/global_place.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(FLOW_RESULTS)/3_place.odb $@
+
+# CHECKS
+# ci-flow stops at global placement. The other targets judge placed.odb
+# unless FLOW_DB names another database.
+FLOW_DB   ?= $(FLOW_BUILD)/placed.odb
+FLOW_SDCS  = flow/akermanite_fq.sdc constraints/func.sdc constraints/shift.sdc
+
+.PHONY: ci-flow check-flow check-flow-bad check-floorplan check-floorplan-bad report-place
+ci-flow:
+	$(MAKE) --no-print-directory global-place
+	status=0; \
+	$(MAKE) --no-print-directory check-flow FLOW_DB=$(FLOW_BUILD)/global_place.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOW_DB=$(FLOW_BUILD)/global_place.odb || status=1; \
+	signoff run signoff/akermanite_fq.toml --early $(FLOW_BUILD)/global_place.odb || status=1; \
+	exit $$status
+
+# One session for each SDC and one for the layout, two threads each.
+check-flow: $(FLOW_DB)
+	@mkdir -p $(FLOW_BUILD)/checks
+	@for sdc in $(FLOW_SDCS); do \
+	  FLOW_SDC=$$sdc FLOW_DB=$(FLOW_DB) $(FLOW_OPENROAD) -threads 2 flow/check_flow.tcl \
+	    > $(FLOW_BUILD)/checks/$$(basename $$sdc).log 2>&1 & \
+	done; \
+	FLOW_DB=$(FLOW_DB) $(FLOW_OPENROAD) -threads 2 flow/check_flow.tcl > $(FLOW_BUILD)/checks/layout.log 2>&1; \
+	wait; \
+	grep -h -E "^(PASS|FAIL|NOTE) |^Error" $(FLOW_BUILD)/checks/*.log; \
+	! grep -q -E "^FAIL |^Error|FLOW CHECK FAIL" $(FLOW_BUILD)/checks/*.log && \
+	[ $$(grep -l "FLOW CHECK PASS" $(FLOW_BUILD)/checks/*.log | wc -l) -eq 4 ]
+
+# A planted SDC and planted layout faults must each be reported.
+check-flow-bad: $(FLOW_DB)
+	FLOW_DB=$(FLOW_DB) BAD_DB=$(FLOW_BUILD)/flow_bad.odb $(FLOW_OPENROAD) tests/cases/flow_bad.tcl
+	! FLOW_SDC=tests/cases/flow_bad.sdc FLOW_DB=$(FLOW_BUILD)/flow_bad.odb $(FLOW_OPENROAD) flow/check_flow.tcl \
+	  > $(FLOW_BUILD)/flow_bad.log 2>&1
+	! FLOW_DB=$(FLOW_BUILD)/flow_bad.odb $(FLOW_OPENROAD) flow/check_flow.tcl >> $(FLOW_BUILD)/flow_bad.log 2>&1
+	grep -E "^(PASS|FAIL) " $(FLOW_BUILD)/flow_bad.log
+	for item in matched constrained macros supply_pins; do \
+	  grep -q "^FAIL $$item" $(FLOW_BUILD)/flow_bad.log || { echo "not caught: $$item"; exit 1; }; \
+	done
+
+check-floorplan: $(FLOW_DB)
+	FLOW_DB=$(FLOW_DB) $(FLOW_OPENROAD) -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# The planted faults must each be reported, and the check must fail.
+check-floorplan-bad: $(FLOW_DB)
+	FLOW_DB=$(FLOW_DB) BAD_DB=$(FLOW_BUILD)/floorplan_bad.odb $(FLOW_OPENROAD) tests/cases/floorplan_bad.tcl
+	! FLOW_DB=$(FLOW_BUILD)/floorplan_bad.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/floorplan_bad.log 2>&1
+	cat $(FLOW_BUILD)/floorplan_bad.log
+	for item in fill_orientation fill_channel keepouts pin_side north_pins scan_cells chains; do \
+	  grep -q "^FAIL $$item" $(FLOW_BUILD)/floorplan_bad.log || { echo "not caught: $$item"; exit 1; }; \
+	done
+
+# Slack at the slow corner, the lookup loop, and a picture of the placement.
+report-place: $(FLOW_DB)
+	FLOW_DB=$(FLOW_DB) $(FLOW_OPENROAD) -threads $(FLOW_THREADS) flow/report_place.tcl > $(FLOW_BUILD)/place_timing.rpt
+	grep -E "^cells|^worst slack|^tns|lookup loop" $(FLOW_BUILD)/place_timing.rpt
+	FLOW_DB=$(FLOW_DB) FLOW_BOXES=$(FLOW_BUILD)/placed.boxes $(FLOW_OPENROAD) flow/layout_boxes.tcl
+	klayout -zz -rd boxes=$(FLOW_BUILD)/placed.boxes -rd image=$(FLOW_BUILD)/placed.png -r flow/layout_image.py

@@ -1,0 +1,2 @@
+# Cells added by placement repair join the supply nets.
+global_connect
