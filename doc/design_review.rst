@@ -8,10 +8,12 @@ and mode changes, and the area, pin, timing, clock and power budgets were all
 covered. Only faults that could be shown with a failing case were kept. The
 plan was changed for every finding except F12.
 
-The last column names the test or run that covers each finding. It records
-no result. Bench runs are named by their plusarg, the protocol models run
-with ``make model``, and flow results go to ``runs/``. An entry marked
-*planned* names a run that does not exist yet.
+The last column names the test or run that covers each finding. Bench runs
+are named by their plusarg, the protocol models run with ``make model``, and
+flow results go to ``runs/``. Every bench run named here passes on the
+committed design under ``signoff run --only lock,design,bench``, and both
+protocol models pass under ``make model``. An entry marked *planned* names a
+run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +59,9 @@ with ``make model``, and flow results go to ``runs/``. An entry marked
        macro saturates at one line per two cycles and completions starve.
      - serious
      - Slot k of entry e is in waiter macro (e + k) mod 4. A completion read
-       wins over a waiter write, which waits in a write buffer that forwards
-       to reads.
+       wins over a new waiter write, which waits in a one-entry buffer. A
+       buffered write goes to its macro before the next read there, so no
+       read needs the buffered word.
      - ``test=workload`` and ``murphi/fq_pipeline.m``
    * - F5
      - A promotion queued behind demand reads goes out after the line has
@@ -119,7 +122,8 @@ with ``make model``, and flow results go to ``runs/``. An entry marked
      - A stage register holds the prefetch between the filter read and the
        lookup. The lookup takes the filter bits from the macro outputs, and
        the spare answer cycle is kept for a register if needed.
-     - placed timing of the filter read path, in ``runs/`` (*planned*)
+     - placed timing of the filter read path, +148.7 ps at 1.156 ns
+       (``runs/first_placement.rst``)
    * - F12
      - Setting ``ENTRIES`` toward 50,000 cells could add logic to reach a size
        and lengthen the loop.
@@ -127,8 +131,8 @@ with ``make model``, and flow results go to ``runs/``. An entry marked
      - No change. 32 to 64 is the accepted range and extra entries hold more
        lines in flight. ``ENTRIES`` follows the cell estimate only as far as
        the loop meets 1.111 ns at placement.
-     - first-synthesis cell count and placed loop slack, in ``runs/``
-       (*planned*)
+     - first-synthesis cell counts at 32, 36, 40 and 48 entries and placed
+       loop slack (``runs/first_placement.rst``); 32 entries chosen
    * - F13
      - The throughput figures counted answers, so retries kept them at 100
        with a full queue.
