@@ -13,6 +13,11 @@ only the stalls and bypasses that the plan and the specification state. Both
 models check ownership, data, order and deadlock at the smallest sizes at
 which requests collide.
 
+The models were written at the same time as the RTL of the fill queue, not
+before it, and were run against the specification only. Their findings went
+into the specification and the testbench, and the RTL was checked against
+them by the testbench, not by the models.
+
 ``make model`` builds each model into ``build/model/``, runs it, and then
 runs the fault cases described below. It is not part of CI. The run fails on
 any error, on a cover that is never reached, on an unproved liveness property
