@@ -1,6 +1,9 @@
 include flow/flow.mk
 include murphi/model.mk
 include tb/bench.mk
+include scripts/checks.mk
+
+.DEFAULT_GOAL := test
 
 SIGNOFF_THREADS = 4
 
