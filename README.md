@@ -43,18 +43,22 @@ and `make ci-flow`, which takes the RTL through synthesis, floorplan, scan
 and global placement, fails on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply, runs
 `signoff run --early` on the placed database and holds the layout to the
-floorplan and scan targets. It takes about 15 minutes on 8 cores.
+floorplan and scan targets. It then runs our four-state reset check and shifts
+patterns through all 16 scan chains of the placed netlist. It takes about 16
+minutes on 8 cores.
 
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving a database under `build/flow/` |
 | `make model` | the two Murphi protocol models and their planted faults |
 | `make bench-faults` | the testbench against fourteen planted port faults |
-| `make check-floorplan-bad` | the floorplan check against a spoiled layout |
+| `make check-floorplan-bad`, `make check-flow-bad` | the floorplan and flow checks against spoiled layouts |
+| `make reset-xcheck`, `make scan-shift` | four-state reset check of the RTL (Icarus) and scan shift simulation of the netlist |
+| `make reset-xcheck-bad`, `make scan-shift-bad` | the same checks against planted faults |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
-`read_slang`, Verilator, KLayout, and `rumur` for `make model`
+`read_slang`, Verilator, Icarus Verilog, KLayout, jq, and `rumur` for `make model`
 (`apt-get install rumur`).
 
 ## Where things are
