@@ -75,6 +75,58 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/global_place.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
+# CLOCK TREE AND ROUTING
+# These stages start from placed.odb, which the ORFS results hold as 3_place.
+include flow/route.mk
+ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ROUTE_SETTINGS)
+
+FLOW_CTS_INPUTS          = flow/route.mk flow/cts.tcl flow/cts_repair.tcl flow/report_timing.tcl
+FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/global_route_report.tcl
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp flow-inputs
+	$(call flow_stamp,$(FLOW_CTS_INPUTS),$(FLOW_BUILD)/place.stamp)
+
+$(FLOW_BUILD)/global_route.stamp: $(FLOW_BUILD)/cts.stamp flow-inputs
+	$(call flow_stamp,$(FLOW_GLOBAL_ROUTE_INPUTS),$(FLOW_BUILD)/cts.stamp)
+
+.PHONY: cts global-route route final
+cts: $(FLOW_BUILD)/cts.odb
+global-route: $(FLOW_BUILD)/global_route.odb
+route: $(FLOW_BUILD)/routed.odb
+final: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/placed.odb
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp $(FLOW_BUILD)/cts.odb
+	$(ORFS_ROUTE) do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+# Detailed routing with antenna repair, then filler cells.
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_route.odb
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# Final reports with extracted parasitics, and the GDS.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_final.odb $@
+
+# Routing usage by gcell after global routing, with the fill buffer pin edges,
+# and its picture. OpenROAD fills its heat maps only with the GUI running, so
+# the GUI runs offscreen.
+.PHONY: report-congestion
+report-congestion: $(FLOW_BUILD)/global_route.odb
+	FLOW_DB=$< FLOW_MAP=$(FLOW_BUILD)/congestion_map.csv QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads 1 -gui flow/congestion_map.tcl > $(FLOW_BUILD)/congestion.log 2>&1
+	grep -E "gcells" $(FLOW_BUILD)/congestion.log
+	FLOW_DB=$< FLOW_BOXES=$(FLOW_BUILD)/global_route.boxes $(FLOW_OPENROAD) flow/layout_boxes.tcl
+	klayout -zz -rd boxes=$(FLOW_BUILD)/global_route.boxes -rd heatmap=$(FLOW_BUILD)/congestion_map.csv \
+	  -rd image=$(FLOW_BUILD)/congestion.png -r flow/congestion_image.py
+
 # CHECKS
 # ci-flow stops at global placement. The other targets judge placed.odb
 # unless FLOW_DB names another database.

@@ -1,0 +1,27 @@
+# CORNERS
+# Both corners are loaded from the clock tree on, so that hold is repaired at
+# the fast one. These settings stay out of config.mk, which is an input of
+# synthesis.
+FLOW_ROUTE_SETTINGS = \
+  CORNERS='slow fast' \
+  FLOW_SDC=flow/akermanite_fq.sdc
+
+# TIMING REPAIR
+# After the tree and after global routing, at both corners.
+FLOW_ROUTE_SETTINGS += \
+  SETUP_SLACK_MARGIN=0 \
+  HOLD_SLACK_MARGIN=10
+
+# CLOCK TREE
+# The port budgets follow the built tree, so timing is repaired in our own
+# hook after the SDC is read again.
+FLOW_ROUTE_SETTINGS += \
+  PRE_CTS_TCL=flow/cts.tcl \
+  POST_CTS_TCL=flow/cts_repair.tcl \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  CTS_BUF_LIST='BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L'
+
+# GLOBAL ROUTING
+FLOW_ROUTE_SETTINGS += \
+  PRE_GLOBAL_ROUTE_TCL=flow/global_route.tcl \
+  POST_GLOBAL_ROUTE_TCL=flow/global_route_report.tcl
