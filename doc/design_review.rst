@@ -161,3 +161,80 @@ at 1.111 ns, the macro paths with the 10% derate, the lookup loop at the slow
 corner before routing (positive at both periods, with about 100 ps to spare
 at 1.111 ns), the IR drop fed from M9, and B0 by Vt swaps alone. The plan
 derives each of these.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, again by reading
+alone, gave five more cases. Each was turned into a bench case or a flow
+check and run on the design as it stood. Cases R1 and R2 needed new ports,
+so they could not be run on that design, and the failing case is shown by
+the reasoning in the table. R3 passed there, and R5 failed
+(``0 throttle messages within 24 ctl_clk cycles after the control reset,
+expected 16``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A demand for line X reads the tags just before X is installed, misses,
+       and reaches the block after X's entry was released. It allocates X
+       again and fetches an old copy from memory over the one in the cache.
+       A prefetch that read the tags then is exposed one cycle longer.
+     - serious
+     - The tag pipeline answers each install notice with ``tp_fill_done``
+       once every request that read its tags before the install has been
+       handed over. The entry stays in flight until four cycles after the
+       done, the longest a prefetch waits for its lookup, so such requests
+       retry or are dropped as duplicates. A replay looks up the tags again.
+     - ``test=lookup`` (demand and prefetch transferred up to the done cycle,
+       prefetch looked up at h + 4), release check in every run, and the
+       message model
+   * - R2
+     - The fill data is written to the data banks before the tags have
+       chosen or freed a way, since no port brings a way into the block. A
+       hit on the victim, or its write-back, then sees the new line's data.
+     - serious
+     - Each line asks for a way on ``tp_way_*`` at its beat 0. The tag
+       pipeline evicts the victim, reserves the way and grants it on
+       ``tp_grant_*``. The line is written only after its grant, with the way
+       on ``db_wr_way``, and the install notice names it on ``tp_fill_way``.
+     - ``test=completion`` (a grant held for 60 cycles with lines queued
+       behind it), way checks in every run, ``make bench-faults`` (wrong way
+       on either link), and the message model
+   * - R3
+     - Out-of-order returns leave the free list holding entries whose slot 0
+       is in waiter macro 0. A burst of demands writes that macro every
+       cycle while completions read it, and a write buffer of four
+       overflows and loses a requester.
+     - none
+     - Already handled. The write buffer holds one write, which goes to its
+       macro in the next cycle ahead of any completion read, so it never
+       overflows. Completions wait for the burst to end. The plan now says so.
+     - ``test=completion`` (twelve writes to macro 0 in consecutive cycles,
+       at two timings), passing before and after the other changes
+   * - R4
+     - The band obstructions that keep the block's wires out of the reserved
+       M7 tracks also reach the block's LEF, where they keep the top's mesh
+       wires out. Without them, the LEF shows the block's own M7 wires as
+       free tracks.
+     - serious
+     - The delivered LEF leaves the bands open and obstructs M7 everywhere
+       else. The band obstructions serve only the block's own routing.
+     - ``make views`` (the LEF is written with that M7 obstruction) and the
+       routed check that no M7 wire lies in a band
+   * - R5
+     - After a control reset alone the block's levels return to 2 but the
+       prefetchers keep theirs, and nothing tells them, so the two disagree
+       until a step happens to resend a level.
+     - serious
+     - Every control reset leaves a message pending for each of the 16
+       sources with its level, sent in ascending order within 20
+       ``ctl_clk`` cycles.
+     - ``test=ctl_reset`` (failed on the design before the fix)

@@ -52,8 +52,9 @@ points that matter to the chip:
 * After a core reset, ``tp_dmd_ready`` and ``tp_pf_ready`` stay low until
   the block has seen ``ms_idle`` high. Eviction and use reports are taken
   before that, and fill beats are accepted and dropped.
-* A control reset sets every level back to 2 and sends no throttle message
-  for it. The prefetchers must take level 2 at the same reset.
+* A control reset sets every level back to 2 and then sends one throttle
+  message for each of the 16 sources with that level, so a prefetcher that is
+  not reset with the block still learns it.
 * Either reset restarts the measurement interval in both domains.
 
 Port timing
@@ -115,10 +116,10 @@ Pins and routing
      - ports
    * - west, north part
      - M6
-     - ``db_*`` (561 pins beside the fill buffers)
+     - ``db_*`` (565 pins beside the fill buffers)
    * - west, south part
      - M4, M6
-     - ``tp_*`` (333 pins)
+     - ``tp_*`` (391 pins)
    * - east
      - M4, M6
      - ``ms_*`` (322 pins), fill beats toward the north, requests toward the
@@ -134,8 +135,9 @@ Pins and routing
 The block routes signals on M2 to M7. A third of the M7 tracks are left to
 the chip for mesh wires over the slice: five vertical bands of 141 tracks
 (9.0 um), one centred in each 27 um of the block's width, over its full
-height. The block puts no wire in them, and they are open in its LEF. M8 and
-M9 over the block carry its power grid only.
+height. The block puts no wire in them. In the block's LEF the bands are
+open and the rest of M7 is obstructed, since the block's own M7 wires and
+straps run there. M8 and M9 over the block carry its power grid only.
 
 Power
 -----
@@ -206,7 +208,20 @@ What the block expects of the tag pipeline
 ------------------------------------------
 
 * A demand or prefetch answered retry is not kept by the block. The tag
-  pipeline replays it.
+  pipeline replays it, and the replay looks up the tags again.
+* Each filling line asks for a way on ``tp_way_*``. Before the grant on
+  ``tp_grant_*`` the tag pipeline evicts the line in that way, with its
+  write-back, and it keeps the way reserved, neither hitting on it nor
+  granting it again, until the install notice for the new line. Grants come
+  in the order of the requests. The block writes the line into that way
+  (``db_wr_way``) and names it in the notice (``tp_fill_way``).
+* The tag pipeline answers each install notice with ``tp_fill_done``, in
+  order, once every request that read its tags before the install has been
+  handed to the block or sent back through the tag lookup. The block keeps
+  the entry in flight until then, so such a request retries and does not
+  fetch the line a second time.
+* The tag pipeline is reset with the block's core domain (``rst_n``), so that
+  no grant or done from before a core reset arrives after it.
 * ``tp_drsp_*`` and ``tp_prsp_*`` have no ready. Each answer is valid for
   exactly one cycle and must be taken then. A demand is answered two cycles
   after its transfer and a prefetch at least three.

@@ -134,15 +134,35 @@ All tag pipeline ports are on ``clk``.
      - out
      - 6
      - entry of an admit, else 0
+   * - ``tp_way_valid``, ``tp_way_ready``
+     - out, in
+     - 1, 1
+     - way request, one per line
+   * - ``tp_way_addr``
+     - out
+     - 46
+     - line address of the filling line
+   * - ``tp_grant_valid``
+     - in
+     - 1
+     - way grant, one cycle, no ready, one per ``tp_way`` transfer
+   * - ``tp_grant_way``
+     - in
+     - 4
+     - data-bank way reserved for the line
    * - ``tp_fill_valid``, ``tp_fill_ready``
      - out, in
      - 1, 1
      - install notice, one per line
-   * - ``tp_fill_addr``, ``tp_fill_src``, ``tp_fill_low_pri``
+   * - ``tp_fill_addr``, ``tp_fill_src``, ``tp_fill_low_pri``, ``tp_fill_way``
      - out
-     - 46, 4, 1
-     - line address, source of a prefetched line (0 for a demand line), and
-       the low-priority flag written with the line
+     - 46, 4, 1, 4
+     - line address, source of a prefetched line (0 for a demand line), the
+       low-priority flag written with the line, and its granted way
+   * - ``tp_fill_done``
+     - in
+     - 1
+     - install done, one cycle, one per ``tp_fill`` transfer
    * - ``tp_wake_valid``, ``tp_wake_ready``
      - out, in
      - 1, 1
@@ -178,6 +198,10 @@ Data bank ports
      - out
      - 1
      - insert at low priority (prefetched and never promoted)
+   * - ``db_wr_way``
+     - out
+     - 4
+     - way granted for the line on ``tp_grant_way``
 
 Mesh stop ports
 ---------------
@@ -309,7 +333,9 @@ in the first cycle u >= t + 1 in which no insertion uses the filter banks (see
 the pollution filter), is looked up in cycle u + 1 and is answered on
 ``tp_prsp_*`` in cycle u + 2. ``tp_prsp_valid`` is high for exactly one
 cycle. Without insertions u = t + 1 and the answer comes three cycles after
-the transfer. ``tp_pf_ready`` is high when the core domain is out of reset and
+the transfer. Insertions use the banks for at most two cycles in a row, so u
+is at most t + 3 and a prefetch is looked up at most four cycles after its
+transfer. ``tp_pf_ready`` is high when the core domain is out of reset and
 open, and the port register is empty or reads the filter in this cycle.
 
 The outcome of a prefetch to line A from source s, in this order:
@@ -389,27 +415,52 @@ next. A beat that breaks this order is dropped and counted:
 
 The errors count in ``FILL_ERRORS``, saturating at 65535.
 
+Each line needs a data-bank way before it is written. The block asks the tag
+pipeline for one on the ``tp_way`` link, and the tag pipeline answers on
+``tp_grant`` with the way it has reserved for the line. Before it grants a
+way, the tag pipeline evicts the line that held it (with its write-back, if
+dirty), and until the install notice for the new line it neither hits on that
+way nor grants it again. Way requests are presented in line order, each no
+earlier than the cycle after the line's beat 0 is accepted. Grants come in the
+order of the requests, each in a cycle after its request transfer.
+
 A line completes in this order:
 
 1. Beat 1 is accepted. The entry is closed to merges for demands accepted
    from the next cycle on.
-2. The line is written to the data banks by one ``db_wr`` transfer, with
+2. After the line's grant has arrived, the line is written to the data banks
+   by one ``db_wr`` transfer, with ``db_wr_way`` set to the granted way and
    ``db_wr_low_pri`` set when the entry was allocated by a prefetch and no
    demand merged into it.
 3. The install notice goes out on ``tp_fill`` (``tp_fill_low_pri`` as
-   ``db_wr_low_pri``), and each waiter is woken by one ``tp_wake`` transfer,
-   in the order the waiters were added. Both come in cycles after the
-   ``db_wr`` transfer of the line. The order between the notice and the
-   wake-ups of one line is free.
-4. The entry is released. Let h be the cycle of the last of: its ``tp_fill``
-   transfer, its last ``tp_wake`` transfer, and the transfer of a promotion
-   for it that was presented. The entry is still in flight (closed) for a
-   lookup in cycle h + 1 and is free for lookups from cycle h + 2.
+   ``db_wr_low_pri``, ``tp_fill_way`` as ``db_wr_way``), and each waiter is
+   woken by one ``tp_wake`` transfer, in the order the waiters were added.
+   Both come in cycles after the ``db_wr`` transfer of the line. The order
+   between the notice and the wake-ups of one line is free.
+4. The tag pipeline answers each ``tp_fill`` transfer with ``tp_fill_done``,
+   in the order of the transfers and in a cycle after its own. It raises it
+   once every request whose tag lookup came before the install has been
+   transferred on ``tp_dmd`` or ``tp_pf``, or sent back through the tag
+   lookup. A request transferred up to and including the cycle of
+   ``tp_fill_done`` still finds the entry in flight.
+5. The entry is released. Let h be the cycle of the last of: its
+   ``tp_fill_done``, its last ``tp_wake`` transfer, and the transfer of a
+   promotion for it that was presented. The entry is still in flight (closed)
+   for lookups in cycles h + 1 to h + 4 and is free for lookups from cycle
+   h + 5. The four cycles cover a prefetch transferred in cycle h, which is
+   looked up at most four cycles later.
 
 Lines go to the data banks in the order their beat 1 was accepted, and their
 notices and wake-ups follow in the same order on each link. With
-``db_wr_ready`` high and beats arriving back to back, the block writes one
-line every two cycles.
+``db_wr_ready`` and ``tp_way_ready`` high, each grant in the cycle after its
+request transfer, and beats arriving back to back, the block writes one line
+every two cycles.
+
+Only a legal beat 0 makes a way request. Beats dropped as errors, or before
+the core opens after a reset, make none. A grant or an install done that
+arrives while no request or notice is waiting for one is ignored. Around a
+core reset this can happen, because the block leaves reset through its
+synchronizer a few cycles after the tag pipeline does.
 
 Pollution filter
 ----------------
@@ -508,6 +559,13 @@ latest level. A change after presentation gives a second message. All level upda
 pending, within 64 cycles of ``clk`` after its end. ``INTERVAL`` is at least
 256, so intervals never overlap this work.
 
+Every control reset, alone or with the core reset, leaves one message pending
+for every source, with its level (2). They go out in ascending source order
+once the control domain is out of reset. With ``thr_ready`` high the last is
+transferred within 20 ``ctl_clk`` cycles after the control domain leaves
+reset, before the first interval can end. A level change before a source's message
+is presented is carried by that same message.
+
 Registers
 ---------
 
@@ -598,6 +656,11 @@ valid. The control domain keeps its registers, levels and averages, sees no
 interval end while the core is in reset, and restarts the interval with it.
 A throttle message already presented completes.
 
+Way requests, grants, notices and install dones in flight at a core reset are
+abandoned. The tag pipeline is reset by the same reset, so that no grant or
+done for a request from before the reset arrives after it, and a way it
+reserved is released with its reset.
+
 After a core reset, reads sent before it may still return. The block accepts
 ``ms_fill`` beats as soon as it leaves reset and drops them without counting
 an error. ``tp_dmd_ready`` and ``tp_pf_ready`` stay low until ``ms_idle``
@@ -606,7 +669,9 @@ then open, and ``ms_idle`` is ignored until the next core reset. Eviction and
 use reports are accepted before that.
 
 **Control reset alone.** Registers return to their reset values, every level
-to 2, the averages to 0, and the throttle link drops valid. The core domain
+to 2, the averages to 0, and the throttle link drops valid. A message with the
+level of each of the 16 sources is then pending, so the prefetchers learn the
+reset levels (see counters and throttling). The core domain
 keeps its entries and filter, but zeroes its interval counts and restarts the
 interval while the control domain is in reset, and uses the reset values of
 ``CONTROL``, ``INTERVAL`` and ``RESERVE`` meanwhile.
@@ -634,11 +699,19 @@ Where requests meet
      - retry
    * - demand accepted in the cycle of beat 1 of its line
      - merge
-   * - demand looked up in the cycle after its entry's release
+   * - demand or prefetch transferred up to the cycle of its line's
+       ``tp_fill_done``
+     - the entry is in flight, so the demand retries and the prefetch is
+       dropped as duplicate
+   * - demand looked up in cycle h + 5 or later after its entry's release
+       point h
      - treated as no entry in flight, so allocate or retry
+   * - grant or install done with none outstanding
+     - ignored
    * - two allocations in one cycle
      - the demand and the prefetch get different entries
-   * - waiter write against a completion read of one waiter macro
+   * - waiter write against a completion read of one waiter macro, also
+       in bursts of consecutive cycles
      - not visible at the ports; the wake-ups carry every waiter that merged
    * - insertion against a prefetch lookup of one filter word
      - by acceptance cycle, as under the pollution filter

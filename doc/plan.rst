@@ -206,12 +206,27 @@ presented.
 
 A line completes in one fixed order:
 
+#. beat 0 is accepted, and the line's way request goes to the tag pipeline
+   (``tp_way_*``), which evicts the victim and grants a reserved way
+   (``tp_grant_*``),
 #. beat 1 is accepted and the entry is closed to merges,
-#. the line is written to the data banks (``db_wr`` transfer),
+#. once the grant is in, the line is written to the data banks into that way
+   (``db_wr`` transfer with ``db_wr_way``),
 #. the waiter slots in use are read,
-#. the install notice goes out on ``tp_fill_*`` and each waiter gets one
-   ``tp_wake_*`` transfer,
-#. the entry returns to the free list.
+#. the install notice goes out on ``tp_fill_*`` with the way, and each waiter
+   gets one ``tp_wake_*`` transfer,
+#. the tag pipeline answers with ``tp_fill_done`` once every request that
+   read its tags before the install has been handed over,
+#. the entry stays closed for four more cycles, so that those requests reach
+   the lookup stage and see it, and then returns to the free list.
+
+The way must come from the tag pipeline before the data is written, because
+the block has no other way to know which way the tags have freed, and a line
+written over a victim that the tags still show would be read or written back
+in its place. The done and the four closed cycles cover requests that missed
+in the tags just before the install and reach the block after it. Without
+them such a demand would allocate the line again and fetch an old copy from
+memory.
 
 Beat 0 is held in a 256-bit register. In beat 1's cycle the line is written
 into the entry's word of both 64x256 macros, or, when the 512-bit data-bank
@@ -220,8 +235,10 @@ register. The drain reads both macros in one cycle.
 
 Slot k of entry e lives in waiter macro (e + k) mod 4, so allocations spread
 over the four macros and the four slots of an entry are read in one cycle. A
-completion read wins over a waiter write to the same macro, and the write
-then waits in a write buffer that forwards to reads.
+waiter write that meets a completion read of its macro waits one cycle in a
+one-word write buffer. The buffered write then goes ahead of any read of that
+macro, and the read waits for it, so the buffer never holds more than one
+write and never refuses one.
 
 Each filter bank has a valid bit per word in flops, and an invalid word reads
 as zero. Reset and the generation swap clear a generation's valid bits in one
@@ -248,8 +265,8 @@ block these orders produce them:
 * within one lookup cycle the demand is ordered ahead of the prefetch,
 * the mesh stop link serves demand reads, then promotions, then prefetch
   reads,
-* a completion read is ordered ahead of a waiter write in the same waiter
-  macro,
+* a completion read is ordered ahead of a new waiter write in the same
+  waiter macro, and a buffered waiter write ahead of a completion read,
 * an insertion is ordered ahead of a prefetch's filter read,
 * lines leave in the order their beat 1 arrived.
 
@@ -279,11 +296,13 @@ completion reads a macro at most once, and at one completion per two cycles a
 macro serves at most one read every second cycle. Over time every slot
 written is read once, so a macro does at most one write per read and its load
 stays within one access per cycle, reaching it only when every line has a
-waiter in that macro. Bursts of writes to one macro wait in the write buffer.
-Neither ``tp_dmd_ready`` nor the retry rule depends on that buffer, so it
-must never refuse a write. The bound we can show by arithmetic is one pending
-write per word, that is ``ENTRIES`` per macro, and a smaller buffer needs its
-bound shown in the pipeline model or held by a bench assertion.
+waiter in that macro. Neither ``tp_dmd_ready`` nor the retry rule depends on
+the write buffer, so it must never refuse a write. It holds one write, which
+always goes to its macro in the next cycle while completion reads of that
+macro wait. A burst of writes to one macro therefore delays completions, and
+never loses a requester. The burst is bounded, because the writes of one
+macro go to distinct slots of in-flight entries, and with the queue full the
+demands retry and write nothing.
 
 Clocks, resets and modes
 ------------------------
@@ -621,15 +640,15 @@ M4, so only M6 is left there.
    * - west, beside the fill buffers (93.6 um)
      - M6
      - ``db_``
-     - 561
+     - 565
      - 572
-     - 98%
+     - 99%
    * - west, below them (81.4 um)
      - M4, M6
      - ``tp_``
-     - 333
+     - 391
      - 1,065
-     - 31%
+     - 37%
    * - east (175 um)
      - M4, M6
      - ``ms_``, fill beats in the north
@@ -650,11 +669,11 @@ M4, so only M6 is left there.
      -
 
 Beside the fill buffers, (93.6 - 2) x 0.8 / 0.128 = 572 slots hold the
-561 ``db_`` pins, so the data-bank pins take nearly every M6 slot there and
+565 ``db_`` pins, so the data-bank pins take nearly every M6 slot there and
 any that do not fit continue south. Below the buffers, M6 gives
 (81.4 - 2) x 0.8 / 0.128 = 496 slots and M4, outside the four waiters,
-(79.4 - 24.8) / 0.096 = 569. The whole west edge holds 894 pins in about
-1,640 slots (55%). It is the busiest edge, and the first floorplan's pin
+(79.4 - 24.8) / 0.096 = 569. The whole west edge holds 956 pins in about
+1,640 slots (58%). It is the busiest edge, and the first floorplan's pin
 report replaces these figures.
 
 **Routing layers.** Signals route on M2 to M7, and clock nets on M4 and
@@ -662,8 +681,10 @@ above. The top reserves a third of the M7 tracks for mesh wires over the
 slice. Over a 135 um width there are 2,109 M7 tracks, and 703 are reserved as
 five vertical bands of 141 tracks (9.0 um), one centred in each 27 um of
 width, over the full height. Inside the block each band is an M7 routing
-obstruction. In the block's LEF the bands must stay open, so that the top
-can route in them. M8 and M9 carry power only.
+obstruction. The delivered LEF turns this round: the bands are open, so that
+the top can route in them, and M7 outside them is obstructed, because the
+block's own M7 wires and straps are there. The band obstructions serve only
+the block's own routing. M8 and M9 carry power only.
 
 Power grid
 ----------
