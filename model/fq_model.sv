@@ -99,7 +99,20 @@ package fq_model_pkg;
   localparam int CV_RESET_MID_LINE      = 68;
   localparam int CV_BEAT1_BEFORE_OPEN   = 69;
   localparam int CV_PF_RETRY_BY_DEMAND  = 70;
-  localparam int CV_TABLE               = 71;
+  localparam int CV_WAY_STALL           = 71;
+  localparam int CV_GRANT_HELD          = 72;
+  localparam int CV_GRANT_IGNORED       = 73;
+  localparam int CV_DONE_IGNORED        = 74;
+  localparam int CV_DMD_AT_DONE         = 75;
+  localparam int CV_PF_AT_DONE          = 76;
+  localparam int CV_RETRY_AT_H4         = 77;
+  localparam int CV_DUP_AT_H4           = 78;
+  localparam int CV_PF_LOOKUP_LATE      = 79;
+  localparam int CV_RESET_MESSAGES      = 80;
+  localparam int CV_RESET_MSG_MOVED     = 81;
+  localparam int CV_WAY_AT_RESET        = 82;
+  localparam int CV_DONE_AT_RESET       = 83;
+  localparam int CV_TABLE               = 84;
   localparam int CV_COUNT               = CV_TABLE + 12;
 
   function automatic string cover_name(int i);
@@ -111,8 +124,8 @@ package fq_model_pkg;
       "retry at four waiters",
       "merge of a demand accepted with beat 1",
       "retry on a closed entry",
-      "retry in the lookup after the release",
-      "allocation two cycles after the release",
+      "retry in the four lookups after the release point",
+      "allocation five cycles after the release point",
       "demand and prefetch allocations in one lookup",
       "read moved to the demand class",
       "promotion sent",
@@ -174,7 +187,20 @@ package fq_model_pkg;
       "three entries released in one cycle",
       "core reset between the two beats of a line",
       "beat 1 dropped before the core opened",
-      "prefetch retried because the demand of its lookup allocated"
+      "prefetch retried because the demand of its lookup allocated",
+      "way request held by tp_way_ready",
+      "line written after its grant was held back eight cycles",
+      "grant with no way request waiting",
+      "install done with no notice waiting",
+      "demand transferred in the cycle of its line's install done",
+      "prefetch transferred in the cycle of its line's install done",
+      "demand retried in the fourth lookup after the release point",
+      "prefetch dropped as duplicate in the fourth lookup after the release point",
+      "prefetch looked up four cycles after its transfer",
+      "sixteen level messages after a control reset",
+      "level change carried by a pending reset message",
+      "core reset with a way request or grant in flight",
+      "core reset with an install done owed"
     };
     string rows[3] = '{"high", "medium", "low"};
     string cols[4] = '{"late, not polluting", "late, polluting", "not late, not polluting", "not late, polluting"};
@@ -205,10 +231,16 @@ package fq_model_pkg;
     logic         tp_prsp_valid;
     logic [1:0]   tp_prsp_outcome;
     logic [5:0]   tp_prsp_entry;
+    logic         tp_way_valid, tp_way_ready;
+    logic [45:0]  tp_way_addr;
+    logic         tp_grant_valid;
+    logic [3:0]   tp_grant_way;
     logic         tp_fill_valid, tp_fill_ready;
     logic [45:0]  tp_fill_addr;
     logic [3:0]   tp_fill_src;
     logic         tp_fill_low_pri;
+    logic [3:0]   tp_fill_way;
+    logic         tp_fill_done;
     logic         tp_wake_valid, tp_wake_ready;
     logic [27:0]  tp_wake_req;
     logic [45:0]  tp_wake_addr;
@@ -216,6 +248,7 @@ package fq_model_pkg;
     logic [45:0]  db_wr_addr;
     logic [511:0] db_wr_data;
     logic         db_wr_low_pri;
+    logic [3:0]   db_wr_way;
     logic         ms_req_valid, ms_req_ready;
     logic [45:0]  ms_req_addr;
     logic [5:0]   ms_req_id;
@@ -271,6 +304,12 @@ package fq_model_pkg;
     logic [255:0] d0 = '0;
     logic [255:0] d1 = '0;
     bit           low_pri = 0;
+    int           way_pres   = NEVER;
+    int           way_xfer   = NEVER;
+    int           grant_at   = NEVER;
+    logic [3:0]   way = '0;
+    int           done_at    = NEVER;
+    int           wake_first = NEVER;
     int           db_pres    = NEVER;
     int           db_xfer    = NEVER;
     int           fill_pres  = NEVER;
@@ -314,6 +353,7 @@ package fq_model_pkg;
     // ENTRIES AND COMPLETION
     fq_line       ent[ENTRIES];
     fq_line       comp[$];
+    fq_line       wq[$];                // lines from beat 0 until their grant
     fq_line       msg_line;
     bit           msg_promo = 0;
     bit           b0_held = 0;
@@ -420,6 +460,9 @@ package fq_model_pkg;
     int           rd_alt_value = 0;
     bit           rd_first = 0;
     int           thr_idle = 0;
+    int           reset_batch = -1;
+    bit           reset_msgs = 0;       // messages of the last control reset still judged
+    int           reset_due = 0;
     fq_sample_t   q;
 
     // Every array is set here, so that a start from random or all-ones variables changes nothing.
@@ -473,7 +516,7 @@ package fq_model_pkg;
 
     // ENTRY QUERIES
     function bit inflight(fq_line l, int c);
-      return l != null && (l.rel == NEVER || c <= l.rel + 1);
+      return l != null && (l.rel == NEVER || c <= l.rel + 4);
     endfunction
 
     function fq_line find(logic [45:0] a, int c);
@@ -495,7 +538,7 @@ package fq_model_pkg;
     endfunction
 
     function bit idle();
-      return free_count(p.cycle + 2) == ENTRIES && comp.size() == 0 && !dmd_v && !pfr_v && !pfs_v && !b0_held;
+      return free_count(p.cycle + 5) == ENTRIES && comp.size() == 0 && wq.size() == 0 && !dmd_v && !pfr_v && !pfs_v && !b0_held;
     endfunction
 
     // FILTER
@@ -695,6 +738,7 @@ package fq_model_pkg;
         end
         if (nl != level[s]) begin
           if (thr_pend[s]) mark(CV_LEVEL_AGAIN);
+          if (thr_pend[s] && pend_batch[s] == reset_batch) mark(CV_RESET_MSG_MOVED);
           level[s] = nl;
           thr_pend[s] = 1;
           pend_clk[s] = c;
@@ -705,8 +749,13 @@ package fq_model_pkg;
 
     // RESETS
     function void core_wipe();
+      foreach (wq[i])
+        if (wq[i].way_pres != NEVER) mark(CV_WAY_AT_RESET);
+      foreach (comp[i])
+        if (comp[i].fill_xfer != NEVER && comp[i].done_at == NEVER) mark(CV_DONE_AT_RESET);
       for (int e = 0; e < ENTRIES; e++) ent[e] = null;
       comp.delete();
+      wq.delete();
       msg_line = null;
       b0_held = 0;
       b0_line = null;
@@ -754,10 +803,15 @@ package fq_model_pkg;
       r_acc_high = 768;
       r_late = 102;
       r_poll = 256;
+      batch++;
+      reset_batch = batch;
+      reset_msgs = 0;
       for (int s = 0; s < SOURCES; s++) begin
         level[s] = 2;
         level_prev[s] = 2;
-        thr_pend[s] = 0;
+        thr_pend[s] = 1;
+        pend_clk[s] = NEVER;
+        pend_batch[s] = batch;
         for (int k = 0; k < 4; k++) begin
           avg[k][s] = 0;
           avg_prev[k][s] = 0;
@@ -782,7 +836,7 @@ package fq_model_pkg;
     function void quiet_core(fq_sample_t s);
       int c = s.cycle;
       check(s.tp_drsp_valid === 1'b0 && s.tp_prsp_valid === 1'b0 && s.tp_fill_valid === 1'b0 &&
-            s.tp_wake_valid === 1'b0 && s.db_wr_valid === 1'b0 && s.ms_req_valid === 1'b0,
+            s.tp_wake_valid === 1'b0 && s.db_wr_valid === 1'b0 && s.ms_req_valid === 1'b0 && s.tp_way_valid === 1'b0,
             c, "reset", "a core valid output is high while the core is in reset");
       check(s.tp_dmd_ready === 1'b0 && s.tp_pf_ready === 1'b0 && s.tp_evict_ready === 1'b0 &&
             s.tp_use_ready === 1'b0 && s.ms_fill_ready === 1'b0,
@@ -825,9 +879,11 @@ package fq_model_pkg;
       msreq_transfer(s);
       msreq_choice(s, n, look);
       fill_beat(s);
+      ways(s);
       lookup(s, n, look);
       data_bank(s);
       notices(s);
+      dones(s);
       wakes(s);
       releases(c);
       for (int e = 0; e < ENTRIES; e++)
@@ -944,6 +1000,7 @@ package fq_model_pkg;
           l.d0 = s.ms_fill_data;
           b0_held = 1;
           b0_line = l;
+          wq.push_back(l);
         end else begin
           if (ferr_id < 65535) ferr_id++;
           mark(CV_ERR_ID);
@@ -960,6 +1017,52 @@ package fq_model_pkg;
       end
       if (ferr_order < 65535) ferr_order++;
       mark(s.ms_fill_beat === 1'b1 ? CV_ERR_BEAT1_WRONG_ID : CV_ERR_BEAT0_IN_LINE);
+    endfunction
+
+    // WAY REQUESTS AND GRANTS
+    function void ways(fq_sample_t s);
+      int c = s.cycle;
+      fq_line l = null;
+      bit held = p.tp_way_valid === 1'b1 && p.tp_way_ready !== 1'b1 && p.cycle == c - 1;
+      if (held) begin
+        check(s.tp_way_valid === 1'b1, c, "tp_way", "way request withdrawn before its transfer");
+        if (s.tp_way_valid === 1'b1)
+          check(s.tp_way_addr === p.tp_way_addr, c, "tp_way", "address changed before the transfer");
+      end else if (s.tp_way_valid === 1'b1) begin
+        foreach (wq[i])
+          if (wq[i].way_pres == NEVER) begin
+            l = wq[i];
+            break;
+          end
+        if (l == null) begin
+          fail(c, "tp_way", $sformatf("way request for %h with no line owing one", s.tp_way_addr));
+        end else begin
+          l.way_pres = c;
+          check(s.tp_way_addr === l.addr, c, "tp_way", $sformatf("address %h, expected %h (beat 0 of entry %0d in %0d)",
+                                                                  s.tp_way_addr, l.addr, l.entry, l.b0));
+          check(c > l.b0, c, "tp_way", $sformatf("way request for %h in the cycle of its beat 0", l.addr));
+        end
+      end
+      if (s.tp_way_valid === 1'b1 && s.tp_way_ready === 1'b1) begin
+        foreach (wq[i])
+          if (wq[i].way_pres != NEVER && wq[i].way_xfer == NEVER) begin
+            wq[i].way_xfer = c;
+            break;
+          end
+      end else if (s.tp_way_valid === 1'b1) begin
+        mark(CV_WAY_STALL);
+      end
+
+      // A grant belongs to the oldest request transferred before it. Any other grant is ignored.
+      if (s.tp_grant_valid === 1'b1) begin
+        if (wq.size() > 0 && wq[0].way_xfer < c) begin
+          wq[0].grant_at = c;
+          wq[0].way = s.tp_grant_way;
+          void'(wq.pop_front());
+        end else begin
+          mark(CV_GRANT_IGNORED);
+        end
+      end
     endfunction
 
     // LOOKUP STAGE
@@ -980,7 +1083,9 @@ package fq_model_pkg;
             dexp = D_RETRY;
             mark(CV_RETRY_CLOSED);
             if (dm.b1 == c - 2 && dm.prefetch && !dm.promoted) mark(CV_RETRY_AFTER_BEAT1_LOW);
-            if (dm.rel != NEVER && c == dm.rel + 1) mark(CV_RETRY_AT_RELEASE);
+            if (dm.rel != NEVER && c > dm.rel) mark(CV_RETRY_AT_RELEASE);
+            if (dm.rel != NEVER && c == dm.rel + 4) mark(CV_RETRY_AT_H4);
+            if (dm.done_at == dmd_t) mark(CV_DMD_AT_DONE);
           end else if (dm.waiters.size() >= 4) begin
             dexp = D_RETRY;
             mark(CV_RETRY_FOUR_WAITERS);
@@ -1033,7 +1138,7 @@ package fq_model_pkg;
           l.demand_class = 1;
           l.waiters.push_back(dmd_req);
           if (freec <= res_cur) mark(CV_DMD_IN_RESERVE);
-          if (last_release != PAST && c == last_release + 2) mark(CV_ALLOC_AFTER_RELEASE);
+          if (last_release != PAST && c == last_release + 5) mark(CV_ALLOC_AFTER_RELEASE);
           ent[dent] = l;
         end else if (dexp == D_MERGE) begin
           dm.waiters.push_back(dmd_req);
@@ -1070,6 +1175,8 @@ package fq_model_pkg;
         int pexp;
         int got;
         allowed = '{0, 0, 0, 0};
+        check(c <= pfs_t + 4, c, "prsp", $sformatf("prefetch to %h accepted in %0d looked up %0d cycles later", pfs_addr, pfs_t, c - pfs_t));
+        if (c == pfs_t + 4) mark(CV_PF_LOOKUP_LATE);
         pm = find(pfs_addr, c);
         if (pm != null && pm.alloc_cycle == c) pm = null;
         dup = (pm != null) || (dmd_v && dmd_addr == pfs_addr);
@@ -1086,6 +1193,8 @@ package fq_model_pkg;
           allowed[P_DUP] = 1;
           if (pm == null) mark(dexp == D_RETRY ? CV_DUP_OF_RETRIED : CV_DUP_SAME_LOOKUP);
           else if (pm.alloc_cycle == c - 1 && !pm.prefetch) mark(CV_DUP_NEXT_LOOKUP);
+          if (pm != null && pm.rel != NEVER && c == pm.rel + 4) mark(CV_DUP_AT_H4);
+          if (pm != null && pm.done_at == pfs_t) mark(CV_PF_AT_DONE);
           if (pfs_hit) mark(CV_DUP_BEATS_FILTER);
         end else begin
           if (last_retried_cycle == c - 1 && last_retried_addr == pfs_addr) mark(CV_PF_ON_OWN_AFTER_RETRY);
@@ -1162,8 +1271,8 @@ package fq_model_pkg;
         check(s.db_wr_valid === 1'b1, c, "db_wr", "write withdrawn before its transfer");
       if (s.db_wr_valid === 1'b1) begin
         if (p.db_wr_valid === 1'b1 && p.db_wr_ready !== 1'b1 && p.cycle == c - 1) begin
-          check(s.db_wr_addr === p.db_wr_addr && s.db_wr_data === p.db_wr_data && s.db_wr_low_pri === p.db_wr_low_pri,
-                c, "db_wr", "payload changed before the transfer");
+          check(s.db_wr_addr === p.db_wr_addr && s.db_wr_data === p.db_wr_data && s.db_wr_low_pri === p.db_wr_low_pri &&
+                s.db_wr_way === p.db_wr_way, c, "db_wr", "payload changed before the transfer");
         end else begin
           foreach (comp[i])
             if (comp[i].db_pres == NEVER) begin
@@ -1172,9 +1281,16 @@ package fq_model_pkg;
             end
           if (l == null || l.b1 >= c) begin
             fail(c, "db_wr", $sformatf("write of %h with no completed line waiting", s.db_wr_addr));
+          end else if (l.grant_at >= c) begin
+            fail(c, "db_wr", $sformatf("write of %h presented before its grant (way request transfer %0d, beat 1 in %0d)",
+                                       s.db_wr_addr, l.way_xfer, l.b1));
+            l.db_pres = c;
           end else begin
             l.low_pri = l.prefetch && !l.promoted;
             l.db_pres = c;
+            if (l.grant_at >= l.b1 + 8) mark(CV_GRANT_HELD);
+            check(s.db_wr_way === l.way, c, "db_wr", $sformatf("way %0d for %h, granted %0d in %0d", s.db_wr_way, l.addr, l.way,
+                                                                l.grant_at));
             check(s.db_wr_addr === l.addr, c, "db_wr", $sformatf("address %h, expected %h (line of entry %0d, beat 1 in %0d)",
                                                                   s.db_wr_addr, l.addr, l.entry, l.b1));
             check(s.db_wr_data === {l.d1, l.d0}, c, "db_wr", $sformatf("data of %h differs from {beat 1, beat 0}", l.addr));
@@ -1203,8 +1319,8 @@ package fq_model_pkg;
         check(s.tp_fill_valid === 1'b1, c, "tp_fill", "notice withdrawn before its transfer");
       if (s.tp_fill_valid !== 1'b1) return;
       if (p.tp_fill_valid === 1'b1 && p.tp_fill_ready !== 1'b1 && p.cycle == c - 1) begin
-        check(s.tp_fill_addr === p.tp_fill_addr && s.tp_fill_src === p.tp_fill_src && s.tp_fill_low_pri === p.tp_fill_low_pri,
-              c, "tp_fill", "payload changed before the transfer");
+        check(s.tp_fill_addr === p.tp_fill_addr && s.tp_fill_src === p.tp_fill_src && s.tp_fill_low_pri === p.tp_fill_low_pri &&
+              s.tp_fill_way === p.tp_fill_way, c, "tp_fill", "payload changed before the transfer");
       end else begin
         foreach (comp[i])
           if (comp[i].fill_pres == NEVER) begin
@@ -1219,6 +1335,7 @@ package fq_model_pkg;
           check(s.tp_fill_addr === l.addr, c, "tp_fill", $sformatf("address %h, expected %h", s.tp_fill_addr, l.addr));
           check(s.tp_fill_src === l.src[3:0], c, "tp_fill", $sformatf("source %0d for %h, expected %0d", s.tp_fill_src, l.addr, l.src));
           check(s.tp_fill_low_pri === l.low_pri, c, "tp_fill", $sformatf("low_pri %b for %h, expected %b", s.tp_fill_low_pri, l.addr, l.low_pri));
+          check(s.tp_fill_way === l.way, c, "tp_fill", $sformatf("way %0d for %h, granted %0d", s.tp_fill_way, l.addr, l.way));
         end
       end
       if (s.tp_fill_ready === 1'b1) begin
@@ -1254,6 +1371,7 @@ package fq_model_pkg;
           check(s.tp_wake_addr === l.addr, c, "tp_wake", $sformatf("address %h, expected %h", s.tp_wake_addr, l.addr));
           check(s.tp_wake_req === l.waiters[l.wake_pres], c, "tp_wake",
                 $sformatf("requester %h for %h, expected waiter %0d %h", s.tp_wake_req, l.addr, l.wake_pres, l.waiters[l.wake_pres]));
+          if (l.wake_first == NEVER) l.wake_first = c;
           l.wake_pres++;
         end
       end
@@ -1269,14 +1387,26 @@ package fq_model_pkg;
       end
     endfunction
 
+    // INSTALL DONES, IN THE ORDER OF THE NOTICES
+    function void dones(fq_sample_t s);
+      int c = s.cycle;
+      if (s.tp_fill_done !== 1'b1) return;
+      foreach (comp[i])
+        if (comp[i].fill_xfer < c && comp[i].done_at == NEVER) begin
+          comp[i].done_at = c;
+          return;
+        end
+      mark(CV_DONE_IGNORED);
+    endfunction
+
     // RELEASES
     function void releases(int c);
       for (int i = 0; i < comp.size(); i++) begin
         fq_line l = comp[i];
         int h;
-        if (l.fill_xfer == NEVER || l.wake_xfer < l.waiters.size() || l.b1 + 1 > c) continue;
+        if (l.done_at == NEVER || l.wake_xfer < l.waiters.size() || l.b1 + 1 > c) continue;
         if (l.promo == PR_PRESENTED || l.promo == PR_QUEUED) continue;
-        h = l.fill_xfer;
+        h = l.done_at;
         if (l.waiters.size() > 0 && l.wake_last > h) h = l.wake_last;
         if (l.promo == PR_SENT && l.promo_xfer > h) begin
           h = l.promo_xfer;
@@ -1401,6 +1531,14 @@ package fq_model_pkg;
         return;
       end
       first = (x == ctl_release + 2);
+      // Reset messages are due 20 ctl_clk cycles from here. The idle-link and order checks of pending messages start
+      // at that point too, so they are given a pend_clk 80 clk cycles before it.
+      if (first) begin
+        reset_msgs = 1;
+        reset_due = x + 20;
+        for (int k = 0; k < SOURCES; k++)
+          if (thr_pend[k] && pend_batch[k] == reset_batch) pend_clk[k] = j + 40 - 80;
+      end
       aw = s.axi_awvalid === 1'b1 && s.axi_awready === 1'b1;
       w = s.axi_wvalid === 1'b1 && s.axi_wready === 1'b1;
       ar = s.axi_arvalid === 1'b1 && s.axi_arready === 1'b1;
@@ -1497,6 +1635,20 @@ package fq_model_pkg;
           messages++;
           thr_last_src = src;
           thr_last_batch = pend_batch[src];
+        end
+      end
+      // time limit of the reset messages, one cycle longer for each stalled cycle
+      if (reset_msgs) begin
+        int left = 0;
+        for (int k = 0; k < SOURCES; k++)
+          if (thr_pend[k] && pend_batch[k] == reset_batch) left++;
+        if (s.thr_valid === 1'b1 && s.thr_ready !== 1'b1) reset_due++;
+        if (left == 0) begin
+          reset_msgs = 0;
+          mark(CV_RESET_MESSAGES);
+        end else if (s.ctl_cycle >= reset_due) begin
+          fail(j, "thr", $sformatf("%0d of the level messages of the control reset not sent within 20 ctl_clk cycles", left));
+          reset_msgs = 0;
         end
       end
       thr_idle = (s.thr_valid !== 1'b1 && any_done) ? thr_idle + 1 : 0;

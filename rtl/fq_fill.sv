@@ -18,12 +18,20 @@ module fq_fill #(
   output logic [45:0]           db_wr_addr,
   output logic [511:0]          db_wr_data,
   output logic                  db_wr_low_pri,
+  output logic [3:0]            db_wr_way,
 
+  output logic                  tp_way_valid,
+  input  logic                  tp_way_ready,
+  output logic [45:0]           tp_way_addr,
+  input  logic                  tp_grant_valid,
+  input  logic [3:0]            tp_grant_way,
   output logic                  tp_fill_valid,
   input  logic                  tp_fill_ready,
   output logic [45:0]           tp_fill_addr,
   output logic [3:0]            tp_fill_src,
   output logic                  tp_fill_low_pri,
+  output logic [3:0]            tp_fill_way,
+  input  logic                  tp_fill_done,
   output logic                  tp_wake_valid,
   input  logic                  tp_wake_ready,
   output logic [27:0]           tp_wake_req,
@@ -180,17 +188,32 @@ module fq_fill #(
   end
 
   // LINE ORDER
-  // Every line gets a slot at its beat 1 and keeps it until its notice
-  // starts. The pointers mark the next line to write, to load into the
-  // data bank register, to be written to the data banks and to be noticed.
+  // Every line takes a slot at its legal beat 0 and keeps it until its
+  // install done. Only one beat 0 is held at a time, so beat 0 and beat 1
+  // come in the same line order. Every line in the ring holds an entry in
+  // flight, so the ring cannot overflow. The pointers mark the next line to
+  // take a beat 0, a beat 1, a way request, a request transfer, a grant, a
+  // load into the data bank register, a db_wr transfer, a notice, a notice
+  // transfer and an install done.
   logic [5:0] order [ENTRIES];
+  logic [3:0] way_table [ENTRIES];
+  logic [6:0] beat0_pointer;
   logic [6:0] write_pointer;
+  logic [6:0] way_pointer;
+  logic [6:0] asked_pointer;
+  logic [6:0] grant_pointer;
   logic [6:0] drain_pointer;
   logic [6:0] sent_pointer;
   logic [6:0] notice_pointer;
+  logic [6:0] notified_pointer;
+  logic [6:0] done_pointer;
   logic [6:0] drain_next;
   logic [6:0] notice_next;
   logic       line_waits;       // a line waits in the buffers
+  logic       head_granted;     // the line at the drain pointer has its way
+  logic       way_load;
+  logic       grant_accept;
+  logic       done_accept;
   logic       out_free;
   logic       out_load;
   logic       direct;
@@ -200,39 +223,101 @@ module fq_fill #(
   assign drain_next = advance(drain_pointer);
   assign notice_next = advance(notice_pointer);
   assign line_waits = drain_pointer != write_pointer;
+  assign head_granted = drain_pointer != grant_pointer;
+
+  // A grant or done with none outstanding can only follow a core reset,
+  // and it is ignored.
+  assign grant_accept = tp_grant_valid & (grant_pointer != asked_pointer);
+  assign done_accept = tp_fill_done & (done_pointer != notified_pointer);
 
   always_ff @(posedge clk) begin
-    if (legal1)
-      order[write_pointer[5:0]] <= hold_entry;
+    if (legal0)
+      order[beat0_pointer[5:0]] <= port_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_accept)
+      way_table[grant_pointer[5:0]] <= tp_grant_way;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat0_pointer <= '0;
       write_pointer <= '0;
+      way_pointer <= '0;
+      asked_pointer <= '0;
+      grant_pointer <= '0;
       drain_pointer <= '0;
       sent_pointer <= '0;
       notice_pointer <= '0;
+      notified_pointer <= '0;
+      done_pointer <= '0;
     end else begin
+      if (legal0)
+        beat0_pointer <= advance(beat0_pointer);
       if (legal1)
         write_pointer <= advance(write_pointer);
+      if (way_load)
+        way_pointer <= advance(way_pointer);
+      if (tp_way_valid & tp_way_ready)
+        asked_pointer <= advance(asked_pointer);
+      if (grant_accept)
+        grant_pointer <= advance(grant_pointer);
       if (out_load)
         drain_pointer <= drain_next;
       if (db_wr_valid & db_wr_ready)
         sent_pointer <= advance(sent_pointer);
       if (start)
         notice_pointer <= notice_next;
+      if (tp_fill_valid & tp_fill_ready)
+        notified_pointer <= advance(notified_pointer);
+      if (done_accept)
+        done_pointer <= advance(done_pointer);
     end
+  end
+
+  // WAY REQUESTS
+  // A line can be loaded in the cycle of its legal beat 0. Its slot is
+  // written only at the end of that cycle, so the entry comes from the port
+  // register then.
+  logic [5:0] way_entry;
+  logic       way_waits;        // a line with beat 0 has not been loaded
+  logic       way_clk;
+
+  assign way_waits = way_pointer != beat0_pointer;
+  assign way_entry = way_waits ? order[way_pointer[5:0]] : port_id;
+  assign way_load = (!tp_way_valid | tp_way_ready) & (way_waits | legal0);
+
+  fq_clock_gate u_way_gate (
+    .clk       (clk),
+    .enable    (way_load),
+    .scan_en   (scan_en),
+    .gated_clk (way_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tp_way_valid <= 1'b0;
+    else
+      tp_way_valid <= way_load | (tp_way_valid & !tp_way_ready);
+  end
+
+  always_ff @(posedge way_clk) begin
+    tp_way_addr <= addr_table[way_entry];
   end
 
   // LINE BUFFERS
   // A line is written to the buffers unless it is sure to go straight to
   // the data bank register, so that the macro pins never wait for
-  // db_wr_ready. When the head line returns from a read, the drain reads
-  // the next line on the guess that the head is taken now. A wrong guess
-  // while db_wr_ready is low costs a read, and the head is read again.
+  // db_wr_ready or a grant. When the granted head line returns from a read,
+  // the drain reads the next line on the guess that the head is taken now.
+  // A wrong guess while db_wr_ready is low costs a read, and the head is
+  // read again. A head without its grant is read again every cycle, so that
+  // it is on the macro outputs when the grant arrives.
   logic         line_write;
   logic         drain_read;
   logic         head_returned;    // the head line is on the macro outputs
+  logic         head_ready;
   logic [6:0]   read_pointer;
   logic [5:0]   read_entry;
   logic         read_back_valid;
@@ -242,10 +327,11 @@ module fq_fill #(
   logic [255:0] low_data;
   logic [255:0] high_data;
 
-  assign line_write = legal1 & (line_waits | db_wr_valid);
+  assign line_write = legal1 & (line_waits | db_wr_valid | !head_granted);
   assign head_returned = read_back_valid & (read_back_pointer == drain_pointer);
-  assign read_pointer = head_returned ? drain_next : drain_pointer;
-  assign read_entry = head_returned ? order[drain_next[5:0]] : order[drain_pointer[5:0]];
+  assign head_ready = head_returned & head_granted;
+  assign read_pointer = head_ready ? drain_next : drain_pointer;
+  assign read_entry = head_ready ? order[drain_next[5:0]] : order[drain_pointer[5:0]];
   assign drain_read = !line_write & (read_pointer != write_pointer);
   assign line_addr = line_write ? hold_entry : read_entry;
 
@@ -280,14 +366,16 @@ module fq_fill #(
   end
 
   // DATA BANK REGISTER
+  // The drain pointer never passes the grant pointer, so the way of a line
+  // is in the way table when the line is loaded.
   logic [5:0]  out_entry;
   logic [45:0] out_addr;
   logic        out_low_pri;
   logic        out_clk;
 
   assign out_free = !db_wr_valid | db_wr_ready;
-  assign direct = legal1 & !line_waits & out_free;
-  assign consume = head_returned & out_free;
+  assign direct = legal1 & !line_waits & out_free & head_granted;
+  assign consume = head_ready & out_free;
   assign out_load = direct | consume;
   assign out_entry = line_waits ? read_back_entry : hold_entry;
 
@@ -314,6 +402,7 @@ module fq_fill #(
     db_wr_data <= line_waits ? {high_data, low_data} : {port_data, beat0_data};
     db_wr_addr <= out_addr;
     db_wr_low_pri <= out_low_pri;
+    db_wr_way <= way_table[drain_pointer[5:0]];
   end
 
   // NOTICE START
@@ -384,6 +473,7 @@ module fq_fill #(
     tp_fill_addr <= notice_addr;
     tp_fill_src <= notice_source;
     tp_fill_low_pri <= notice_low_pri;
+    tp_fill_way <= way_table[notice_pointer[5:0]];
     fill_entry <= notice_entry;
     wake_read_count <= notice_count;
   end
@@ -392,21 +482,31 @@ module fq_fill #(
   // Group 0 drives the wake link from its slot 0 and shifts after each
   // transfer. The entry and address of an incoming group are still in the
   // notice register, which cannot reload before the cycle after the
-  // waiter read.
+  // waiter read. Each group also records whether the install done of its
+  // line has arrived.
   logic [5:0]  group0_entry;
   logic [2:0]  group0_count;
   logic [45:0] group0_addr;
   logic [27:0] group0_req [4];
+  logic        group0_done;
   logic [5:0]  group1_entry;
   logic [2:0]  group1_count;
   logic [45:0] group1_addr;
   logic [27:0] group1_req [4];
+  logic        group1_done;
+  logic [5:0]  done_entry;
+  logic        done_group0;
+  logic        done_group1;
   logic        wake_done;
   logic        group0_stays;
   logic        group0_enable;
   logic        group1_enable;
   logic        group0_clk;
   logic        group1_clk;
+
+  assign done_entry = order[done_pointer[5:0]];
+  assign done_group0 = done_accept & group0_valid & (group0_entry == done_entry);
+  assign done_group1 = done_accept & group1_valid & (group1_entry == done_entry);
 
   assign wake_done = group0_valid & tp_wake_ready;
   assign group0_stays = group0_valid & !(wake_done & (group0_count == 3'd1));
@@ -431,15 +531,24 @@ module fq_fill #(
     .gated_clk (group1_clk)
   );
 
+  // A line enters a group at the end of the cycle after its notice starts.
+  // Its done comes at least one cycle later, so a new group never has its
+  // done yet, and a done never meets the waiter read of its own line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group0_valid <= 1'b0;
       group1_valid <= 1'b0;
+      group0_done <= 1'b0;
+      group1_done <= 1'b0;
     end else if (group0_stays) begin
       group1_valid <= group1_valid | wake_read_valid;
+      group0_done <= group0_done | done_group0;
+      group1_done <= group1_done | done_group1;
     end else begin
       group0_valid <= group1_valid | wake_read_valid;
       group1_valid <= group1_valid & wake_read_valid;
+      group0_done <= group1_done | done_group1;
+      group1_done <= 1'b0;
     end
   end
 
@@ -473,74 +582,88 @@ module fq_fill #(
   end
 
   // RELEASE
-  // An entry is released in the cycle after the last transfer that it
-  // waits for: its notice, its last wake-up or a presented promotion. Each
-  // transfer is checked against what stays pending after it, so up to
-  // three entries are released together, straight from registers. A line
-  // that waits only for its promotion is held in the blocked register until
-  // the promotion goes out.
-  logic       fill_done;
+  // An entry is released after the last event that it waits for: its
+  // install done, its last wake-up or a presented promotion. Each event is
+  // checked against what stays pending after it, so up to three entries
+  // are released together. A line that waits only for its promotion is
+  // held in the blocked register until the promotion goes out. A done and
+  // the last wake-up of one line in the same cycle release it once, through
+  // the done.
   logic       last_wake;
   logic       promotion_kept;
-  logic       fill_free;
+  logic       done_free;
   logic       wake_free;
-  logic       fill_release;
+  logic       done_release;
   logic       wake_release;
   logic       promotion_release;
-  logic       fill_block;
+  logic       done_block;
   logic       wake_block;
   logic       blocked_valid;
   logic [5:0] blocked_entry;
-  logic       released_fill;
-  logic       released_wake;
-  logic       released_promotion;
-  logic [5:0] released_fill_entry;
-  logic [5:0] released_wake_entry;
-  logic [5:0] released_promotion_entry;
 
-  assign fill_done = tp_fill_valid & tp_fill_ready;
   assign last_wake = wake_done & (group0_count == 3'd1);
   assign promotion_kept = promotion_busy & !promotion_sent;
 
-  assign fill_free = fill_done
-                   & !wake_read_valid
-                   & !(group1_valid & (group1_entry == fill_entry))
-                   & !(group0_valid & !last_wake & (group0_entry == fill_entry));
-  assign wake_free = last_wake
-                   & !(tp_fill_valid & !tp_fill_ready & (fill_entry == group0_entry));
-  assign fill_release = fill_free & !(promotion_kept & (promotion_entry == fill_entry));
-  assign fill_block = fill_free & promotion_kept & (promotion_entry == fill_entry);
-  assign wake_release = wake_free & !(promotion_kept & (promotion_entry == group0_entry)) & !(fill_release & (fill_entry == group0_entry));
+  assign done_free = done_accept
+                   & !(group1_valid & (group1_entry == done_entry))
+                   & !(group0_valid & !last_wake & (group0_entry == done_entry));
+  assign wake_free = last_wake & group0_done;
+  assign done_release = done_free & !(promotion_kept & (promotion_entry == done_entry));
+  assign done_block = done_free & promotion_kept & (promotion_entry == done_entry);
+  assign wake_release = wake_free & !(promotion_kept & (promotion_entry == group0_entry));
   assign wake_block = wake_free & promotion_kept & (promotion_entry == group0_entry);
   assign promotion_release = promotion_sent & blocked_valid & (blocked_entry == promotion_entry);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      released_fill <= 1'b0;
-      released_wake <= 1'b0;
-      released_promotion <= 1'b0;
+    if (!rst_n)
       blocked_valid <= 1'b0;
-    end else begin
-      released_fill <= fill_release;
-      released_wake <= wake_release;
-      released_promotion <= promotion_release;
-      blocked_valid <= (blocked_valid & !promotion_release) | fill_block | wake_block;
-    end
+    else
+      blocked_valid <= (blocked_valid & !promotion_release) | done_block | wake_block;
   end
 
   always_ff @(posedge clk) begin
-    released_fill_entry <= fill_entry;
-    released_wake_entry <= group0_entry;
-    released_promotion_entry <= promotion_entry;
-    if (fill_block)
-      blocked_entry <= fill_entry;
+    if (done_block)
+      blocked_entry <= done_entry;
     else if (wake_block)
       blocked_entry <= group0_entry;
   end
 
-  assign release_entries = (released_fill ? decode(released_fill_entry) : '0)
-                         | (released_wake ? decode(released_wake_entry) : '0)
-                         | (released_promotion ? decode(released_promotion_entry) : '0);
-  assign release_count = {1'b0, released_fill} + {1'b0, released_wake} + {1'b0, released_promotion};
+  // RELEASE DELAY
+  // A released entry stays in flight for lookups in the four cycles after
+  // its last event, because a prefetch accepted in the cycle of that event
+  // can wait up to three cycles for the filter banks and must still find
+  // the line. The last stage is decoded into registers, so the lookup sees
+  // the release straight from flops.
+  logic [2:0]  delay_valid [3];    // done, wake-up and promotion releases
+  logic [17:0] delay_entry [3];
+  logic [2:0]  last_valid;
+  logic [17:0] last_entry;
+
+  assign last_valid = delay_valid[2];
+  assign last_entry = delay_entry[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid[0] <= '0;
+      delay_valid[1] <= '0;
+      delay_valid[2] <= '0;
+      release_entries <= '0;
+      release_count <= '0;
+    end else begin
+      delay_valid[0] <= {promotion_release, wake_release, done_release};
+      delay_valid[1] <= delay_valid[0];
+      delay_valid[2] <= delay_valid[1];
+      release_entries <= (last_valid[0] ? decode(last_entry[5:0]) : '0)
+                       | (last_valid[1] ? decode(last_entry[11:6]) : '0)
+                       | (last_valid[2] ? decode(last_entry[17:12]) : '0);
+      release_count <= {1'b0, last_valid[0]} + {1'b0, last_valid[1]} + {1'b0, last_valid[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_entry[0] <= {promotion_entry, group0_entry, done_entry};
+    delay_entry[1] <= delay_entry[0];
+    delay_entry[2] <= delay_entry[1];
+  end
 
 endmodule

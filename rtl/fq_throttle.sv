@@ -199,7 +199,9 @@ module fq_throttle (
 
   // MESSAGES
   // A change of the source being loaded into the link register this cycle
-  // is loaded directly, so it needs no second message.
+  // is loaded directly, so it needs no second message. Every source is
+  // pending after a control reset, so the prefetchers learn the reset
+  // levels.
   logic [15:0] pending;
   logic [15:0] load;
   logic [3:0]  first_src;
@@ -222,7 +224,7 @@ module fq_throttle (
 
     always_ff @(posedge clk) begin
       if (!rst_n)
-        pending[s] <= 1'b0;
+        pending[s] <= 1'b1;
       else if (load[s])
         pending[s] <= 1'b0;
       else if (level_change & (stage_src == 4'(s)))

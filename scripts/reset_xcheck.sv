@@ -5,7 +5,7 @@ module reset_xcheck;
   localparam int RESET_CYCLES = 16;   // both reset inputs low
   localparam int FIRST_CHECK = 8;     // synchronizers and one ctl_clk edge have acted
   localparam int AFTER_RELEASE = 64;
-  localparam int CONTROLS = 18;
+  localparam int CONTROLS = 19;
 
   // PORTS
   // Valids low, readies high, ms_idle high, scan_en low, payloads zero.
@@ -39,6 +39,13 @@ module reset_xcheck;
   logic [45:0]  tp_fill_addr;
   logic [3:0]   tp_fill_src;
   logic         tp_fill_low_pri;
+  logic [3:0]   tp_fill_way;
+  logic         tp_fill_done = 1'b0;
+  logic         tp_way_valid;
+  logic         tp_way_ready = 1'b1;
+  logic [45:0]  tp_way_addr;
+  logic         tp_grant_valid = 1'b0;
+  logic [3:0]   tp_grant_way = '0;
   logic         tp_wake_valid;
   logic         tp_wake_ready = 1'b1;
   logic [27:0]  tp_wake_req;
@@ -48,6 +55,7 @@ module reset_xcheck;
   logic [45:0]  db_wr_addr;
   logic [511:0] db_wr_data;
   logic         db_wr_low_pri;
+  logic [3:0]   db_wr_way;
   logic         ms_req_valid;
   logic         ms_req_ready = 1'b1;
   logic [45:0]  ms_req_addr;
@@ -138,6 +146,7 @@ module reset_xcheck;
     check(15, "axi_rvalid", axi_rvalid);
     check(16, "thr_valid", thr_valid);
     check(17, "scan_out", scan_out);
+    check(18, "tp_way_valid", tp_way_valid);
   endtask
 
   // PAYLOAD OUTPUTS
@@ -147,9 +156,11 @@ module reset_xcheck;
   task automatic note_payloads();
     if ((^{tp_drsp_outcome, tp_drsp_entry}) === 1'bx) $display("NOTE tp_drsp_outcome, tp_drsp_entry unknown");
     if ((^{tp_prsp_outcome, tp_prsp_entry}) === 1'bx) $display("NOTE tp_prsp_outcome, tp_prsp_entry unknown");
-    if ((^{tp_fill_addr, tp_fill_src, tp_fill_low_pri}) === 1'bx) $display("NOTE tp_fill_addr, tp_fill_src, tp_fill_low_pri unknown");
+    if ((^{tp_fill_addr, tp_fill_src, tp_fill_low_pri, tp_fill_way}) === 1'bx)
+      $display("NOTE tp_fill_addr, tp_fill_src, tp_fill_low_pri, tp_fill_way unknown");
+    if ((^tp_way_addr) === 1'bx) $display("NOTE tp_way_addr unknown");
     if ((^{tp_wake_req, tp_wake_addr}) === 1'bx) $display("NOTE tp_wake_req, tp_wake_addr unknown");
-    if ((^{db_wr_addr, db_wr_low_pri}) === 1'bx) $display("NOTE db_wr_addr, db_wr_low_pri unknown");
+    if ((^{db_wr_addr, db_wr_low_pri, db_wr_way}) === 1'bx) $display("NOTE db_wr_addr, db_wr_low_pri, db_wr_way unknown");
     if ((^db_wr_data) === 1'bx) $display("NOTE db_wr_data unknown");
     if ((^{ms_req_addr, ms_req_id, ms_req_prefetch, ms_req_promote}) === 1'bx)
       $display("NOTE ms_req_addr, ms_req_id, ms_req_prefetch, ms_req_promote unknown");

@@ -19,7 +19,11 @@ package fq_bench_pkg;
     logic [3:0]   tp_evict_src = '0;
     logic         tp_use_valid = 1'b0;
     logic [3:0]   tp_use_src = '0;
+    logic         tp_way_ready = 1'b1;
+    logic         tp_grant_valid = 1'b0;
+    logic [3:0]   tp_grant_way = '0;
     logic         tp_fill_ready = 1'b1;
+    logic         tp_fill_done = 1'b0;
     logic         tp_wake_ready = 1'b1;
     logic         db_wr_ready = 1'b1;
     logic         ms_req_ready = 1'b1;
@@ -90,6 +94,7 @@ package fq_bench_pkg;
       int low_to = 0;
     } pattern_t;
 
+    pattern_t     pat_way   = '{85, 0, 0};
     pattern_t     pat_msreq = '{100, 0, 0};
     pattern_t     pat_db    = '{100, 0, 0};
     pattern_t     pat_fill  = '{100, 0, 0};
@@ -132,6 +137,26 @@ package fq_bench_pkg;
     int           gen_pool_size = ENTRIES / 2;
     int           gen_src_max = 15;
     logic [45:0]  pool[$];
+
+    // TAG PIPELINE ANSWERS: way grants and install dones, each in order and one or more cycles after its transfer
+    typedef struct {
+      logic [45:0] addr = '0;
+      int          due = 0;
+    } answer_t;
+
+    answer_t      grant_q[$];
+    answer_t      done_q[$];
+    int           grant_min = 1;
+    int           grant_max = 4;
+    int           done_min = 1;
+    int           done_max = 4;
+    int           grant_hold[logic [45:0]];
+    int           done_hold[logic [45:0]];
+    int           spur_grants = 0;     // grants and dones sent with none owed, from spur_from on
+    int           spur_dones = 0;
+    int           spur_from = NEVER;
+    int           spur_sent = 0;
+    bit           strays_on = 0;
 
     // MESH STOP
     typedef struct {
@@ -213,9 +238,13 @@ package fq_bench_pkg;
       if (cur.ms_req_valid) t = {t, $sformatf(" req%s %h/%0d pf%0d pr%0d", cur.ms_req_ready ? "" : "(held)", cur.ms_req_addr,
                                               cur.ms_req_id, cur.ms_req_prefetch, cur.ms_req_promote)};
       if (cur.ms_fill_valid) t = {t, $sformatf(" beat%s %0d/%0d", cur.ms_fill_ready ? "" : "(held)", cur.ms_fill_id, cur.ms_fill_beat)};
-      if (cur.db_wr_valid) t = {t, $sformatf(" db%s %h lp%0d", cur.db_wr_ready ? "" : "(held)", cur.db_wr_addr, cur.db_wr_low_pri)};
-      if (cur.tp_fill_valid) t = {t, $sformatf(" fill%s %h/%0d lp%0d", cur.tp_fill_ready ? "" : "(held)", cur.tp_fill_addr,
-                                                cur.tp_fill_src, cur.tp_fill_low_pri)};
+      if (cur.tp_way_valid) t = {t, $sformatf(" way%s %h", cur.tp_way_ready ? "" : "(held)", cur.tp_way_addr)};
+      if (cur.tp_grant_valid) t = {t, $sformatf(" grant %0d", cur.tp_grant_way)};
+      if (cur.db_wr_valid) t = {t, $sformatf(" db%s %h lp%0d w%0d", cur.db_wr_ready ? "" : "(held)", cur.db_wr_addr, cur.db_wr_low_pri,
+                                             cur.db_wr_way)};
+      if (cur.tp_fill_valid) t = {t, $sformatf(" fill%s %h/%0d lp%0d w%0d", cur.tp_fill_ready ? "" : "(held)", cur.tp_fill_addr,
+                                                cur.tp_fill_src, cur.tp_fill_low_pri, cur.tp_fill_way)};
+      if (cur.tp_fill_done) t = {t, " done"};
       if (cur.tp_wake_valid) t = {t, $sformatf(" wake%s %h/%h", cur.tp_wake_ready ? "" : "(held)", cur.tp_wake_addr, cur.tp_wake_req)};
       if (!ctl_high) begin
         if (cur.axi_awvalid && cur.axi_awready) t = {t, $sformatf(" aw %h=%h/%b", cur.axi_awaddr, cur.axi_wdata, cur.axi_wstrb)};
@@ -286,8 +315,56 @@ package fq_bench_pkg;
       db_wr_ready = high(pat_db, c);
       tp_fill_ready = high(pat_fill, c);
       tp_wake_ready = high(pat_wake, c);
+      drive_answers(c);
       drive_fill(c);
       ms_idle = (ms_reads.size() == 0);
+    endfunction
+
+    // TAG PIPELINE ANSWERS, ALL HELD IN THE CORE RESET
+    function bit answer_due(answer_t q[$], int hold[logic [45:0]], int c);
+      if (q.size() == 0 || q[0].due > c) return 0;
+      return !(hold.exists(q[0].addr) && c < hold[q[0].addr]);
+    endfunction
+
+    function void drive_answers(int c);
+      tp_way_ready = rst_n && high(pat_way, c);
+      tp_grant_valid = 1'b0;
+      tp_grant_way = 4'($urandom);
+      tp_fill_done = 1'b0;
+      if (!rst_n) return;
+      if (answer_due(grant_q, grant_hold, c)) begin
+        tp_grant_valid = 1'b1;
+        void'(grant_q.pop_front());
+      end else if (spur_grants > 0 && c >= spur_from && grant_q.size() == 0) begin
+        tp_grant_valid = 1'b1;
+        spur_grants--;
+        spur_sent++;
+      end
+      if (answer_due(done_q, done_hold, c)) begin
+        tp_fill_done = 1'b1;
+        void'(done_q.pop_front());
+      end else if (spur_dones > 0 && c >= spur_from + 1 && done_q.size() == 0) begin
+        tp_fill_done = 1'b1;
+        spur_dones--;
+        spur_sent++;
+      end
+    endfunction
+
+    // Grants and dones in the cycle after their transfers, and tp_way_ready high, for cases paced to the fill rate
+    function void quick_answers();
+      pat_way = '{100, 0, 0};
+      grant_min = 1;
+      grant_max = 1;
+      done_min = 1;
+      done_max = 1;
+    endfunction
+
+    function void random_answers();
+      pat_way = '{85, 0, 0};
+      grant_min = 1;
+      grant_max = 4;
+      done_min = 1;
+      done_max = 4;
     endfunction
 
     // MESH STOP FILL LINK
@@ -418,6 +495,24 @@ package fq_bench_pkg;
       end
       if (c >= offer_lo && c < offer_hi)
         bench_check(cur.tp_dmd_valid === 1'b1 && cur.tp_pf_valid === 1'b1, "demand and prefetch offered in every cycle of the window");
+
+      // tag pipeline answers owed, lost with its reset
+      if (cur.rst_n !== 1'b1) begin
+        grant_q.delete();
+        done_q.delete();
+      end else begin
+        answer_t a;
+        if (cur.tp_way_valid === 1'b1 && cur.tp_way_ready === 1'b1) begin
+          a.addr = cur.tp_way_addr;
+          a.due = c + grant_min + $urandom_range(grant_max - grant_min);
+          grant_q.push_back(a);
+        end
+        if (cur.tp_fill_valid === 1'b1 && cur.tp_fill_ready === 1'b1) begin
+          a.addr = cur.tp_fill_addr;
+          a.due = c + done_min + $urandom_range(done_max - done_min);
+          done_q.push_back(a);
+        end
+      end
 
       // mesh stop requests
       if (cur.ms_req_valid === 1'b1 && cur.ms_req_ready === 1'b1) begin
@@ -804,6 +899,7 @@ package fq_bench_pkg;
     task drain(int limit);
       int t0 = cycle;
       traffic_off();
+      pat_way = '{100, 0, 0};
       pat_msreq = '{100, 0, 0};
       pat_db = '{100, 0, 0};
       pat_fill = '{100, 0, 0};
@@ -811,11 +907,13 @@ package fq_bench_pkg;
       pat_thr = '{100, 0, 0};
       pat_b = '{100, 0, 0};
       pat_r = '{100, 0, 0};
+      grant_hold.delete();
+      done_hold.delete();
       ms_hold_all = 0;
       ms_hold.delete();
       ms_inject.delete();
       inj_given.delete();
-      while (cycle < t0 + limit && !(offers_empty() && ms_reads.size() == 0 && !ms_shown && model.idle() &&
+      while (cycle < t0 + limit && !(offers_empty() && ms_reads.size() == 0 && !ms_shown && model.idle() && done_q.size() == 0 &&
                                      wr_q.size() == 0 && rd_q.size() == 0 && !b_wait && !r_wait))
         @(tick);
       wait_cycles(4);
@@ -855,6 +953,7 @@ package fq_bench_pkg;
       bring_up();
       ms_lat_min = 20;
       ms_lat_max = 20;
+      quick_answers();
 
       // lines that the filter drops during the window
       foreach (filt[i]) begin
@@ -897,7 +996,9 @@ package fq_bench_pkg;
       $display("FIGURE allmiss_fill_rate_pct %0d", pct(model.fig_lines, 200));
       model.win_lo = NEVER;
 
-      // back-to-back lines against data-bank stalls, outside the window
+      // back-to-back lines against data-bank and grant stalls, outside the window
+      pat_way = '{80, 0, 0};
+      grant_max = 4;
       pat_db = '{50, cycle + 60, cycle + 100};
       pat_fill = '{80, 0, 0};
       pat_wake = '{80, 0, 0};
@@ -958,9 +1059,10 @@ package fq_bench_pkg;
     endtask
 
     // Lines end in one cycle h while every other entry is held and RESERVE is the number of lines less two, so that
-    // the demand and the prefetch looked up in h + 2 both allocate only if every line was released in h. Variant 0
-    // ends line A (lines[0]) by its wake-up and B (lines[1]) by its notice, variant 1 ends A by a promotion held on
-    // ms_req instead, and variant 2 adds C (lines[2]), ended by its wake-up.
+    // the demand and the prefetch looked up in h + 5 both allocate only if every line was released in h. Variant 0
+    // ends line A (lines[0]) by its wake-up and B (lines[1]) by its install done, variant 1 ends A by a promotion held
+    // on ms_req instead, and variant 2 adds C (lines[2]), ended by its wake-up. B comes last, so that the dones of the
+    // others are not queued behind its own.
     task release_together(int variant);
       int n = (variant == 2) ? 3 : 2;
       logic [45:0] lines[3];
@@ -1004,13 +1106,13 @@ package fq_bench_pkg;
         pat_wake = '{100, t + 20, h};
         ms_hold[lines[2]] = t + 24;
       end
-      pat_fill = '{100, h - 30, h};
+      done_hold[lines[1]] = h;
       ms_hold[lines[1]] = h - 26;
-      dmd_at(lines[0], h);
-      dmd_at(lines[0], h + 1);
-      pf_at(lines[1], 5, h);
+      dmd_at(lines[0], h + 3);
+      dmd_at(lines[0], h + 4);
+      pf_at(lines[1], 5, h + 3);
       wait_until(h - 1);
-      bench_check(cur.tp_fill_valid === 1'b1 && cur.tp_fill_addr === lines[1], "notice of B not waiting before the common release");
+      bench_check(done_q.size() == 1 && done_q[0].addr === lines[1], "install done of B not owed alone before the common release");
       if (variant == 0)
         bench_check(cur.tp_wake_valid === 1'b1 && cur.tp_wake_addr === lines[0], "wake-up of A not waiting before the common release");
       else
@@ -1024,6 +1126,7 @@ package fq_bench_pkg;
 
       foreach (fillers[i]) ms_hold.delete(fillers[i]);
       foreach (lines[i]) ms_hold.delete(lines[i]);
+      done_hold.delete(lines[1]);
       while (!model.idle() && cycle < h + 400) @(tick);
       axi_write(A_RESERVE, 4);
     endtask
@@ -1048,11 +1151,11 @@ package fq_bench_pkg;
         int t = cycle + 2;
         ms_hold[lines[i]] = t;
         dmd_at(lines[i], t + 2);
-        while (line.rel == NEVER && cycle < t + 40) @(tick);
+        while (line.rel == NEVER && cycle < t + 60) @(tick);
         ms_hold[lines[i]] = NEVER;
-        pf_at(lines[i], 6, 0);
-        dmd_at(lines[i], cycle + 4);
-        while (model.entry_of(lines[i]) < 0 && cycle < t + 60) @(tick);
+        pf_at(lines[i], 6, line.rel + 3);
+        dmd_at(lines[i], line.rel + 5);
+        while (model.entry_of(lines[i]) < 0 && cycle < t + 80) @(tick);
         bench_check(line.b1 == t + 1 && model.entry_of(lines[i]) == line.entry,
                     $sformatf("line %h of entry %0d: beat 1 in %0d, planned for %0d, and taken again by entry %0d", lines[i],
                               line.entry, line.b1, t + 1, model.entry_of(lines[i])));
@@ -1062,11 +1165,15 @@ package fq_bench_pkg;
       axi_write(A_RESERVE, 4);
     endtask
 
-    // Every entry is released in turn, by ascending or descending entry number, and keeps its last line. With RESERVE
-    // at 63, a prefetch to each of these lines is then retried, and never dropped as a duplicate of a free entry.
+    // Every entry is released in turn, by ascending or descending entry number, and keeps its last line. The data banks
+    // hold db_wr_ready low until the last beat 1, so every line after the first waits in the fill buffers, and a demand
+    // in the cycle after each beat 1 is retried. With RESERVE at 63, a prefetch to each of these lines is then retried,
+    // and never dropped as a duplicate of a free entry.
     task stale_entries(bit descending);
       logic [45:0] lines[ENTRIES];
+      fq_line ends[ENTRIES];
       int t0 = cycle;
+      int t;
       foreach (lines[i]) lines[i] = fresh();
       foreach (lines[i]) begin
         ms_hold[lines[i]] = NEVER;
@@ -1075,18 +1182,67 @@ package fq_bench_pkg;
       while (ms_reads.size() < ENTRIES && cycle < t0 + 200) @(tick);
       wait_cycles(ms_lat_max);
       bench_check(model.free_count(cycle) == 0, "queue not filled before the stale entries");
+
+      // beats every second cycle, each followed by a demand
+      t = cycle + 2;
       foreach (lines[i]) begin
         int e = model.entry_of(lines[i]);
-        ms_hold[lines[i]] = cycle + 2 + 2 * (descending ? ENTRIES - 1 - e : e);
+        int k = descending ? ENTRIES - 1 - e : e;
+        ends[k] = model.ent[e];
+        ms_hold[lines[i]] = t + 2 * k;
       end
+      pat_db = '{100, t, t + 2 * ENTRIES + 2};
+      foreach (ends[k]) dmd_at(ends[k].addr, t + 2 * k + 2);
       axi_write(A_RESERVE, 63);
-      while (!model.idle() && cycle < t0 + 400) @(tick);
+      while (!model.idle() && cycle < t0 + 500) @(tick);
+      foreach (ends[k])
+        bench_check(ends[k].b1 == t + 2 * k + 1, $sformatf("beat 1 of entry %0d in %0d, planned for %0d", ends[k].entry,
+                                                           ends[k].b1, t + 2 * k + 1));
+
       foreach (lines[i]) begin
         ms_hold.delete(lines[i]);
         pf_at(lines[i], 6, 0);
       end
       wait_offers(200);
       axi_write(A_RESERVE, 4);
+    endtask
+
+    // The release point h of line X is its install done, held back to a planned cycle. Demands to X transferred from
+    // h - 4 to h + 3 are retried, and prefetches transferred in h - 1 and h are dropped as duplicates, the second
+    // looked up in h + 4 behind a read-modify-write insertion of line Y reported in h. A demand transferred in h + 4
+    // is looked up in h + 5 and allocates.
+    task release_window();
+      logic [45:0] x = fresh();
+      logic [45:0] y = fresh();
+      fq_line line;
+      int t0 = cycle;
+      int t;
+      int h;
+      ms_hold[x] = NEVER;
+      dmd_at(x, 0);
+      ev_at(y, 7, 0);
+      wait_offers(40);
+      while (!read_sent(x) && cycle < t0 + 40) @(tick);
+      wait_cycles(ms_lat_max + 2);
+      line = model.ent[model.entry_of(x)];
+      t = cycle + 2;
+      h = t + 30;
+      ms_hold[x] = t;
+      done_hold[x] = h;
+      for (int k = -4; k <= 4; k++) dmd_at(x, h + k);
+      pf_at(x, 7, h - 1);
+      pf_at(x, 7, h);
+      ev_at(y, 7, h);
+      wait_until(h - 1);
+      bench_check(done_q.size() == 1 && done_q[0].addr === x, "install done of X not owed alone before its planned cycle");
+      wait_until(h + 12);
+      bench_check(line.addr == x && line.rel == h && line.b1 == t + 1,
+                  $sformatf("line %h: beat 1 in %0d and release point %0d, planned for %0d and %0d", x, line.b1, line.rel, t + 1, h));
+      bench_check(model.entry_of(x) >= 0 && model.ent[model.entry_of(x)].alloc_cycle == h + 5,
+                  $sformatf("demand to %h transferred in h + 4 not allocated in h + 5", x));
+      ms_hold.delete(x);
+      done_hold.delete(x);
+      wait_cycles(60);
     endtask
 
     task test_lookup();
@@ -1126,7 +1282,7 @@ package fq_bench_pkg;
       closed_line_case(a[9]);
       wait_cycles(60);
 
-      // releases gated by each of the notice and the wake-up
+      // releases gated by each of the install done and the wake-up
       ms_hold[a[10]] = NEVER;
       dmd_at(a[10], cycle + 1);
       dmd_at(a[10], cycle + 2);
@@ -1134,6 +1290,7 @@ package fq_bench_pkg;
       wait_cycles(60);
 
       merge_on_bypass();
+      release_window();
       for (int v = 0; v < 3; v++) release_together(v);
       entry_sweep();
       stale_entries(0);
@@ -1149,7 +1306,7 @@ package fq_bench_pkg;
                 CV_MERGE_AT_BEAT1, CV_RETRY_CLOSED, CV_RETRY_AT_RELEASE, CV_ALLOC_AFTER_RELEASE, CV_TWO_ALLOCS,
                 CV_PROMO_NOT_QUEUED, CV_DB_STALL, CV_NOTICE_STALL, CV_WAKE_STALL, CV_MERGE_AT_BEAT1_LOW,
                 CV_RETRY_AFTER_BEAT1_LOW, CV_RELEASE_TWO, CV_RELEASE_THREE, CV_PROMO_HOLDS_RELEASE,
-                CV_INTERVAL_AT_ONCE});
+                CV_INTERVAL_AT_ONCE, CV_DMD_AT_DONE, CV_PF_AT_DONE, CV_RETRY_AT_H4, CV_DUP_AT_H4, CV_PF_LOOKUP_LATE});
     endtask
 
     // First every entry is allocated while ms_req_ready is low, and each id gets a beat 0 before its read is sent, the
@@ -1287,6 +1444,136 @@ package fq_bench_pkg;
       axi_write(A_RESERVE, 4);
     endtask
 
+    // The grant of line A is held back for 60 cycles while lines B, C and D fill behind it, and the way request of B
+    // is also held on its link for a while. No line is written before the grant of A, the lines are written in order,
+    // each with the way granted to it, and demands to A in the meantime are retried.
+    task grant_held();
+      logic [45:0] lines[4];
+      fq_line ends[4];
+      int t0 = cycle;
+      int t;
+      int g;
+      foreach (lines[i]) begin
+        lines[i] = fresh();
+        ms_hold[lines[i]] = NEVER;
+        dmd_at(lines[i], 0);
+      end
+      wait_offers(40);
+      while (ms_reads.size() < 4 && cycle < t0 + 60) @(tick);
+      wait_cycles(ms_lat_max + 2);
+      foreach (lines[i]) ends[i] = model.ent[model.entry_of(lines[i])];
+      t = cycle + 2;
+      g = t + 60;
+      foreach (lines[i]) ms_hold[lines[i]] = t + 2 * i;
+      grant_hold[lines[0]] = g;
+      pat_way = '{100, t + 4, t + 30};
+      for (int i = 2; i < 50; i += 3) dmd_at(lines[0], t + i);
+      while (cycle < g) begin
+        @(tick);
+        bench_check(cur.db_wr_valid !== 1'b1, "data-bank write while the grant of the first line is held");
+      end
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++)
+        bench_check(ends[i].addr == lines[i] && ends[i].grant_at >= g && ends[i].db_xfer > g &&
+                    (i == 0 || ends[i].db_xfer > ends[i - 1].db_xfer),
+                    $sformatf("line %0d of the held grant: granted in %0d, written in %0d, first grant planned for %0d", i,
+                              ends[i].grant_at, ends[i].db_xfer, g));
+      foreach (lines[i]) ms_hold.delete(lines[i]);
+      grant_hold.delete(lines[0]);
+      pat_way = '{85, 0, 0};
+      while (!model.idle() && cycle < g + 200) @(tick);
+    endtask
+
+    // Entries m, m + 4, m + 8 and so on are the only free ones, so every new line writes waiter slot 0 in macro m.
+    // Eight new lines and four third waiters (slot 2 of entries m + 2, m + 6, ...) write macro m in twelve consecutive
+    // lookups, while entries m + 3, m + 7, ... with two waiters each, slot 1 in macro m, complete every second cycle.
+    // Their install dones are held until the burst is over, so that no other entry comes free. The lines of entries
+    // m, m + 4, ... measure the delay from beat 1 to the first wake-up, and skew moves the completions against the
+    // burst. Every requester must be woken exactly once, which the model checks.
+    task waiter_alloc_burst(int m, int skew);
+      logic [45:0] lines[ENTRIES];
+      logic [45:0] fresh_lines[ENTRIES / 4];
+      logic [45:0] ends3[$];
+      fq_line ends3_lines[$];
+      logic [45:0] merges2[$];
+      fq_line probe;
+      int t0 = cycle;
+      int t;
+      int lat;
+      int n = 0;
+      int in_burst = 0;
+      quick_answers();
+      foreach (lines[i]) begin
+        lines[i] = fresh();
+        ms_hold[lines[i]] = NEVER;
+        dmd_at(lines[i], 0);
+      end
+      wait_offers(100);
+      while (model.free_count(cycle) > 0 && cycle < t0 + 150) @(tick);
+      bench_check(model.free_count(cycle) == 0, "queue not filled before the waiter allocation burst");
+      foreach (lines[i]) begin
+        int e = model.entry_of(lines[i]);
+        if (((e - m) & 3) == 3) begin
+          ends3.push_back(lines[i]);
+          ends3_lines.push_back(model.ent[e]);
+        end
+        if (((e - m) & 3) == 2 && merges2.size() < 4) merges2.push_back(lines[i]);
+      end
+      foreach (ends3[i]) dmd_at(ends3[i], 0);
+      foreach (merges2[i]) dmd_at(merges2[i], 0);
+      wait_offers(100);
+      while (ms_reads.size() < ENTRIES && cycle < t0 + 300) @(tick);
+      wait_cycles(ms_lat_max + 2);
+
+      // lines of entries m, m + 4, ... return out of order, highest entry first
+      for (int e = ENTRIES - 4 + m; e >= 0; e -= 4)
+        foreach (lines[i])
+          if (model.entry_of(lines[i]) == e) begin
+            if (n == 0) probe = model.ent[e];
+            ms_hold[lines[i]] = cycle + 2 + 2 * n++;
+          end
+      while (model.free_count(cycle) < ENTRIES / 4 && cycle < t0 + 500) @(tick);
+      wait_cycles(2);
+      for (int e = 0; e < ENTRIES; e++)
+        bench_check(model.inflight(model.ent[e], cycle) == (((e - m) & 3) != 0),
+                    $sformatf("entry %0d %s before the waiter allocation burst", e, (((e - m) & 3) == 0) ? "in flight" : "free"));
+      lat = probe.wake_first - probe.b1;
+      bench_check(lat > 0 && lat < 20, $sformatf("first wake-up %0d cycles after beat 1 of entry %0d", lat, probe.entry));
+
+      // the burst, with the first slot-1 read of the completions planned for its first lookup
+      t = cycle + 40;
+      foreach (fresh_lines[i]) begin
+        fresh_lines[i] = fresh();
+        ms_hold[fresh_lines[i]] = NEVER;
+        dmd_at(fresh_lines[i], t + i);
+      end
+      foreach (merges2[i]) dmd_at(merges2[i], t + ENTRIES / 4 + i);
+      foreach (ends3[i]) begin
+        ms_hold[ends3[i]] = t - lat + skew + 2 * i;
+        done_hold[ends3[i]] = t + 16;
+      end
+      wait_until(t + 30);
+      for (int i = 0; i < ENTRIES / 4; i++) begin
+        int e = model.entry_of(fresh_lines[i]);
+        bench_check(e >= 0 && ((e - m) & 3) == 0, $sformatf("new line %0d of the burst in entry %0d", i, e));
+      end
+      // The block may hold the completions back while the writes go on, so only the beats are held to the plan.
+      foreach (ends3_lines[i]) begin
+        bench_check(ends3_lines[i].b1 == t - lat + skew + 2 * i + 1,
+                    $sformatf("beat 1 of entry %0d in %0d, planned for %0d", ends3_lines[i].entry, ends3_lines[i].b1,
+                              t - lat + skew + 2 * i + 1));
+        if (ends3_lines[i].wake_first > t && ends3_lines[i].wake_first <= t + ENTRIES / 4 + 4) in_burst++;
+      end
+      $display("NOTE waiter allocation burst in macro %0d, skew %0d: %0d of %0d completions woke during its lookups", m, skew,
+               in_burst, ends3_lines.size());
+      foreach (lines[i]) ms_hold.delete(lines[i]);
+      foreach (fresh_lines[i]) ms_hold.delete(fresh_lines[i]);
+      done_hold.delete();
+      while (!model.idle() && cycle < t + 300) @(tick);
+      bench_check(model.idle(), "lines of the waiter allocation burst not all released");
+      random_answers();
+    endtask
+
     // TEST: COMPLETION ORDER AND FILL ERRORS
     task test_completion();
       logic [31:0] d;
@@ -1303,6 +1590,9 @@ package fq_bench_pkg;
       gen_use = 5;
       gen_ev = 3;
       gen_pool = 40;
+      pat_way = '{60, 0, 0};
+      grant_max = 6;
+      done_max = 6;
       pat_msreq = '{80, 0, 0};
       pat_db = '{60, 0, 0};
       pat_fill = '{50, 0, 0};
@@ -1338,8 +1628,13 @@ package fq_bench_pkg;
       bench_check(inj_order == 6 + 2 * 150 && inj_id == 4 + 2 * (ENTRIES + 1 + 100) + inj_planned && inj_planned == ENTRIES,
                   $sformatf("injected %0d order and %0d id errors, planned %0d and %0d", inj_order, inj_id, 6 + 2 * 150,
                             4 + 2 * (ENTRIES + 1 + 100) + inj_planned));
+      grant_held();
+      for (int m = 0; m < 4; m++) begin
+        waiter_alloc_burst(m, 0);
+        waiter_alloc_burst(m, -3);
+      end
       require('{CV_ERR_BEAT1_FIRST, CV_ERR_ID, CV_ERR_BEAT0_IN_LINE, CV_ERR_BEAT1_WRONG_ID, CV_DB_STALL, CV_NOTICE_STALL,
-                CV_WAKE_STALL});
+                CV_WAKE_STALL, CV_WAY_STALL, CV_GRANT_HELD});
     endtask
 
     // Twelve prefetch reads are sent and their fills held. With ms_req_ready low, a demand merges into each, and into
@@ -1527,6 +1822,7 @@ package fq_bench_pkg;
       gen_ev = 5;
       gen_use = 5;
       gen_src_max = 3;
+      pat_way = '{70, 0, 0};
       pat_msreq = '{90, 0, 0};
       pat_db = '{80, 0, 0};
       pat_fill = '{80, 0, 0};
@@ -1541,10 +1837,19 @@ package fq_bench_pkg;
       pat_thr = '{100, e1 - 10, r + 6};
       wait_until(e1 + 80);
       axi_read(A_FILL_ERRORS, d);
+
+      // grants and dones slowed down so that some are owed at the reset
+      wait_until(r - 24);
+      grant_min = 24;
+      grant_max = 32;
+      done_min = 24;
+      done_max = 32;
       wait_until(r);
+      bench_check(grant_q.size() > 0 && done_q.size() > 0, "no grant or no install done owed at the core reset");
       bench_check(ms_reads.size() > 0, "no read outstanding at the core reset");
       bench_check(cur.thr_valid === 1'b1, "no throttle message presented at the core reset");
       rst_n_next = 0;
+      random_answers();
       axi_read_nb(A_STATUS);
       wait_cycles(24);
       axi_read(A_STATUS, d);
@@ -1579,12 +1884,15 @@ package fq_bench_pkg;
       reset_mid_line();
       drain(400);
       require('{CV_FILL_BEFORE_OPEN, CV_OPEN_FIRST_DEMAND, CV_OPEN_FIRST_PREFETCH, CV_FIRST_EVICT, CV_FIRST_USE,
-                CV_THR_OVER_CORE_RESET, CV_RESET_MID_LINE, CV_BEAT1_BEFORE_OPEN});
+                CV_THR_OVER_CORE_RESET, CV_RESET_MID_LINE, CV_BEAT1_BEFORE_OPEN, CV_WAY_AT_RESET, CV_DONE_AT_RESET,
+                CV_GRANT_IGNORED, CV_DONE_IGNORED});
     endtask
 
     // A core reset falls between the two beats of A while the read of B is also outstanding. Beat 1 of A is presented
     // in reset and waits, the beats of B follow once the core is out of reset, and ms_idle rises after the last of
     // them. The beats are dropped without an error count, and a demand to A then allocates in the first open cycle.
+    // Grants and install dones that nothing is owed come in while the beats are dropped. The new line of A then gets
+    // its grant and its done late, so that a pulse kept from before would show in its write or its release.
     task reset_mid_line();
       logic [31:0] d;
       logic [45:0] a = fresh();
@@ -1608,23 +1916,81 @@ package fq_bench_pkg;
       bench_check(ms_shown && ms_kind == 1 && ms_reads.size() == 2, "beat 1 of A not waiting in the core reset");
       dmd_at(a, 0);
       ms_hold[b] = cycle + 6;
+      spur_from = cycle + 4;
+      spur_grants = 3;
+      spur_dones = 3;
       rst_n_next = 1;
       while (!model.core_open && cycle < t + 200) @(tick);
       bench_check(model.core_open && ms_reads.size() == 0, "core not open after the reset between two beats");
       wait_cycles(3);
       bench_check(model.entry_of(a) >= 0 && model.ent[model.entry_of(a)].alloc_cycle == model.open_cycle + 1,
                   "demand to A not allocated in the lookup after the first open cycle");
+      bench_check(spur_grants == 0 && spur_dones == 0, "grants or dones with none owed not all sent before the core opened");
+      spur_from = NEVER;
+      grant_hold[a] = cycle + 30;
+      done_hold[a] = cycle + 45;
+      for (int i = 1; i <= 60; i++) dmd_at(a, cycle + i);
       ms_beat1_at = 0;
       ms_hold.delete(a);
       ms_hold.delete(b);
+      wait_offers(80);
+      grant_hold.delete(a);
+      done_hold.delete(a);
       axi_read(A_FILL_ERRORS, d);
+    endtask
+
+    // Source 3 is stepped up to level 4 and the control domain alone is reset, which leaves a level message pending
+    // for every source. After a second control reset the throttle link is held past the first interval end, in which
+    // source 5 steps up, so that its pending message carries level 3. The model checks the order, the levels and the
+    // time limit of the messages.
+    task reset_messages();
+      logic [31:0] d;
+      int e;
+      int sent;
+      quick_answers();
+      for (int k = 0; k < 4 && model.level[3] < 4; k++) begin
+        wait_until(model.ival_start + 10);
+        e = model.ival_end;
+        plan_clear();
+        bench_check(plan_cell(3, 0, 0), "no plan to step source 3 up");
+        run_plan(e - 24);
+        wait_until(e + 80);
+      end
+      axi_read(A_LEVELS_LOW, d);
+      bench_check(d[14:12] == 3'd4, $sformatf("source 3 at level %0d before the control reset, expected 4", d[14:12]));
+      sent = model.messages;
+      ctl_reset_assert(4);
+      ctl_reset_release();
+      wait_cycles(2 * 24);
+      bench_check(model.messages == sent + SOURCES, $sformatf("%0d level messages after the control reset, expected 16",
+                                                              model.messages - sent));
+
+      // throttle link held across the first interval end
+      sent = model.messages;
+      ctl_reset_assert(4);
+      pat_thr = '{100, cycle, NEVER};
+      ctl_reset_release();
+      axi_write(A_INTERVAL, 256);
+      while (model.ival_start == NEVER) @(tick);
+      wait_until(model.ival_start + 10);
+      e = model.ival_end;
+      plan_clear();
+      bench_check(plan_cell(5, 0, 0), "no plan to step source 5 up");
+      run_plan(e - 24);
+      wait_until(e + 80);
+      pat_thr = '{100, 0, 0};
+      wait_cycles(2 * 24);
+      bench_check(model.messages == sent + SOURCES, $sformatf("%0d level messages after the held link opened, expected 16",
+                                                              model.messages - sent));
+      axi_read(A_LEVELS_LOW, d);
+      bench_check(d[22:20] == 3'd3, $sformatf("source 5 at level %0d, expected 3", d[22:20]));
     endtask
 
     // TEST: CONTROL RESET ALONE
     task test_ctl_reset();
       logic [31:0] d;
       int ends_before[3] = '{1, 2, 1};
-      max_cycles = 4000;
+      max_cycles = 5000;
       bring_up();
       axi_write(A_INTERVAL, 256);
       ms_lat_min = 20;
@@ -1669,7 +2035,9 @@ package fq_bench_pkg;
       wait_cycles(100);
       axi_read(A_LEVELS_LOW, d);
       drain(600);
-      require('{CV_THR_CUT_BY_RESET, CV_AXI_FIRST_WRITE, CV_AXI_FIRST_READ});
+      reset_messages();
+      drain(400);
+      require('{CV_THR_CUT_BY_RESET, CV_AXI_FIRST_WRITE, CV_AXI_FIRST_READ, CV_RESET_MESSAGES, CV_RESET_MSG_MOVED});
     endtask
 
     // Every word of both banks takes an insertion while empty, so each one is a plain write, then answers a lookup of
@@ -1862,6 +2230,7 @@ package fq_bench_pkg;
       int t;
       max_cycles = 3000;
       bring_up();
+      quick_answers();
       ms_lat_min = 5;
       ms_lat_max = 5;
       ms_hold_all = 1;
@@ -1882,7 +2251,7 @@ package fq_bench_pkg;
       dmd_at(q2, t + 29);
       wait_offers(120);
 
-      // a demand replayed every cycle takes the first entry released, two cycles after the release
+      // a demand replayed every cycle takes the first entry released, five cycles after the release point
       r = fresh();
       t = cycle + 1;
       for (int i = 0; i < 150; i++) begin
@@ -1895,8 +2264,8 @@ package fq_bench_pkg;
       while (model.released_lines == first_rel && cycle < t + 140) @(tick);
       first_rel = model.last_release;
       while (model.entry_of(r) < 0 && cycle < t + 150) @(tick);
-      bench_check(model.entry_of(r) >= 0 && model.ent[model.entry_of(r)].alloc_cycle == first_rel + 2,
-                  $sformatf("replayed demand allocated in %0d after the release in %0d; the bound is the release + 2",
+      bench_check(model.entry_of(r) >= 0 && model.ent[model.entry_of(r)].alloc_cycle == first_rel + 5,
+                  $sformatf("replayed demand allocated in %0d after the release point %0d; the bound is the release + 5",
                             (model.entry_of(r) >= 0) ? model.ent[model.entry_of(r)].alloc_cycle : -1, first_rel));
       clear_offers(0);
       wait_cycles(4);
@@ -1923,7 +2292,7 @@ package fq_bench_pkg;
       ms_budget = 1;
       t = cycle;
       while (model.released_lines == first_rel && cycle < t + 100) @(tick);
-      wait_cycles(3);
+      wait_cycles(6);
       bench_check(model.free_count(cycle) == 1, $sformatf("%0d entries free after one release, expected 1", model.free_count(cycle)));
       t = cycle + 2;
       pf_at(fresh(), 4, t);
@@ -1947,6 +2316,15 @@ package fq_bench_pkg;
     int           plan_sizes[4] = '{6, 8, 12, 16};
     int           plan_choices = 4;
     int           plan_pace = 2;
+
+    function void plan_clear();
+      for (int s = 0; s < SOURCES; s++) begin
+        plan_i[s] = 0;
+        plan_u[s] = 0;
+        plan_l[s] = 0;
+        plan_e[s] = 0;
+      end
+    endfunction
 
     // Search bounds are members so that the search stays a loop in the compiled bench.
     function bit plan_cell(int s, int acc, int col);
@@ -2028,6 +2406,7 @@ package fq_bench_pkg;
       int e;
       max_cycles = 10000;
       bring_up();
+      quick_answers();
       axi_write(A_INTERVAL, 256);
       ms_lat_min = 30;
       ms_lat_max = 30;
@@ -2046,12 +2425,7 @@ package fq_bench_pkg;
           axi_write(A_LATENESS, 0);
         end
         if (k == 6) axi_write(A_LATENESS, 102);
-        for (int s = 0; s < SOURCES; s++) begin
-          plan_i[s] = 0;
-          plan_u[s] = 0;
-          plan_l[s] = 0;
-          plan_e[s] = 0;
-        end
+        plan_clear();
         case (k)
           1, 2, 8: begin
             for (int s = 0; s < 12; s++) bench_check(plan_cell(s, s / 4, s % 4), $sformatf("no plan for source %0d", s));
@@ -2323,16 +2697,36 @@ package fq_bench_pkg;
         end
     endtask
 
+    // One grant and one install done that nothing is owed, every so many cycles, each sent once nothing of its kind is
+    // owed. They start after more than 64 lines have completed, so that every order pointer of the block has wrapped at
+    // least once, and go on while more wrap. Each must be ignored, and a stray one taken for a line would release it
+    // early or free its entry twice, which the model sees in the lookups.
+    task stray_answers(int every);
+      bench_check(model.released_lines > 64, $sformatf("stray grants and dones start after %0d lines, not above 64",
+                                                       model.released_lines));
+      strays_on = 1;
+      spur_from = cycle;
+      while (strays_on) begin
+        wait_cycles(every);
+        spur_grants++;
+        spur_dones++;
+      end
+    endtask
+
     // TEST: RANDOM MIXED TRAFFIC
     task test_random();
       logic [31:0] d;
       max_cycles = 8000;
+      pat_thr = '{50, 0, 0};
       bring_up();
       axi_write(A_INTERVAL, 256);
       ms_any_order = 1;
       ms_promo_lat = 4;
       merge_at_close();
       waiter_stress(800);
+      fork
+        stray_answers(40);
+      join_none
       for (int phase = 0; phase < 8; phase++) begin
         int t0 = cycle;
         ms_lat_min = 4 + $urandom_range(20);
@@ -2345,6 +2739,9 @@ package fq_bench_pkg;
         gen_use = $urandom_range(20);
         gen_pool = 20 + $urandom_range(70);
         gen_src_max = 15;
+        pat_way = '{40 + $urandom_range(60), 0, 0};
+        grant_max = 1 + $urandom_range(8);
+        done_max = 1 + $urandom_range(8);
         pat_msreq = '{40 + $urandom_range(60), 0, 0};
         pat_db = '{40 + $urandom_range(60), 0, 0};
         pat_fill = '{40 + $urandom_range(60), 0, 0};
@@ -2366,10 +2763,16 @@ package fq_bench_pkg;
           end else wait_cycles($urandom_range(20));
         end
       end
+      strays_on = 0;
+      spur_from = NEVER;
+      spur_grants = 0;
+      spur_dones = 0;
+      bench_check(spur_sent >= 100, $sformatf("%0d stray grants and dones sent, expected at least 100", spur_sent));
       axi_write(A_CONTROL, 3);
       drain(1000);
       waiter_burst(seed % 4);
-      require('{CV_FILTER_DROP, CV_PROMO_SENT, CV_DB_STALL, CV_NOTICE_STALL, CV_WAKE_STALL, CV_THR_STALL});
+      require('{CV_FILTER_DROP, CV_PROMO_SENT, CV_DB_STALL, CV_NOTICE_STALL, CV_WAKE_STALL, CV_THR_STALL, CV_GRANT_IGNORED,
+                CV_DONE_IGNORED});
     endtask
 
     // RUN SELECTION
@@ -2436,11 +2839,18 @@ module akermanite_fq_tb;
   logic         tp_prsp_valid;
   logic [1:0]   tp_prsp_outcome;
   logic [5:0]   tp_prsp_entry;
+  logic         tp_way_valid;
+  logic         tp_way_ready;
+  logic [45:0]  tp_way_addr;
+  logic         tp_grant_valid;
+  logic [3:0]   tp_grant_way;
   logic         tp_fill_valid;
   logic         tp_fill_ready;
   logic [45:0]  tp_fill_addr;
   logic [3:0]   tp_fill_src;
   logic         tp_fill_low_pri;
+  logic [3:0]   tp_fill_way;
+  logic         tp_fill_done;
   logic         tp_wake_valid;
   logic         tp_wake_ready;
   logic [27:0]  tp_wake_req;
@@ -2452,6 +2862,7 @@ module akermanite_fq_tb;
   logic [45:0]  db_wr_addr;
   logic [511:0] db_wr_data;
   logic         db_wr_low_pri;
+  logic [3:0]   db_wr_way;
 
   // MESH STOP
   logic         ms_req_valid;
@@ -2550,7 +2961,11 @@ module akermanite_fq_tb;
     tp_evict_src = bench.tp_evict_src;
     tp_use_valid = bench.tp_use_valid;
     tp_use_src = bench.tp_use_src;
+    tp_way_ready = bench.tp_way_ready;
+    tp_grant_valid = bench.tp_grant_valid;
+    tp_grant_way = bench.tp_grant_way;
     tp_fill_ready = bench.tp_fill_ready;
+    tp_fill_done = bench.tp_fill_done;
     tp_wake_ready = bench.tp_wake_ready;
     db_wr_ready = bench.db_wr_ready;
     ms_req_ready = bench.ms_req_ready;
@@ -2600,11 +3015,18 @@ module akermanite_fq_tb;
     bench.cur.tp_prsp_valid = tp_prsp_valid;
     bench.cur.tp_prsp_outcome = tp_prsp_outcome;
     bench.cur.tp_prsp_entry = tp_prsp_entry;
+    bench.cur.tp_way_valid = tp_way_valid;
+    bench.cur.tp_way_ready = tp_way_ready;
+    bench.cur.tp_way_addr = tp_way_addr;
+    bench.cur.tp_grant_valid = tp_grant_valid;
+    bench.cur.tp_grant_way = tp_grant_way;
     bench.cur.tp_fill_valid = tp_fill_valid;
     bench.cur.tp_fill_ready = tp_fill_ready;
     bench.cur.tp_fill_addr = tp_fill_addr;
     bench.cur.tp_fill_src = tp_fill_src;
     bench.cur.tp_fill_low_pri = tp_fill_low_pri;
+    bench.cur.tp_fill_way = tp_fill_way;
+    bench.cur.tp_fill_done = tp_fill_done;
     bench.cur.tp_wake_valid = tp_wake_valid;
     bench.cur.tp_wake_ready = tp_wake_ready;
     bench.cur.tp_wake_req = tp_wake_req;
@@ -2614,6 +3036,7 @@ module akermanite_fq_tb;
     bench.cur.db_wr_addr = db_wr_addr;
     bench.cur.db_wr_data = db_wr_data;
     bench.cur.db_wr_low_pri = db_wr_low_pri;
+    bench.cur.db_wr_way = db_wr_way;
     bench.cur.ms_req_valid = ms_req_valid;
     bench.cur.ms_req_ready = ms_req_ready;
     bench.cur.ms_req_addr = ms_req_addr;

@@ -12,7 +12,7 @@ BENCH_FAULTS_SHELL := tests/cases/fq_fault_shell.sv
 # ports alone, and every run named here must pass with it.
 BENCH_FAULTS := 1:workload 2:workload 3:workload 4:workload 5:workload 6:filter \
                 7:throttle 8:registers 9:promote 10:workload 11:workload 12:registers \
-                13:workload 14:workload
+                13:workload 14:workload 15:workload 16:workload 17:workload 18:lookup 19:registers
 BENCH_FAULTS_CLEAN := $(sort $(foreach pair,$(BENCH_FAULTS),$(word 2,$(subst :, ,$(pair)))))
 
 .PHONY: bench-faults

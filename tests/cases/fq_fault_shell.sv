@@ -27,11 +27,18 @@ module akermanite_fq #(
   output logic         tp_prsp_valid,
   output logic [1:0]   tp_prsp_outcome,
   output logic [5:0]   tp_prsp_entry,
+  output logic         tp_way_valid,
+  input  logic         tp_way_ready,
+  output logic [45:0]  tp_way_addr,
+  input  logic         tp_grant_valid,
+  input  logic [3:0]   tp_grant_way,
   output logic         tp_fill_valid,
   input  logic         tp_fill_ready,
   output logic [45:0]  tp_fill_addr,
   output logic [3:0]   tp_fill_src,
   output logic         tp_fill_low_pri,
+  output logic [3:0]   tp_fill_way,
+  input  logic         tp_fill_done,
   output logic         tp_wake_valid,
   input  logic         tp_wake_ready,
   output logic [27:0]  tp_wake_req,
@@ -41,6 +48,7 @@ module akermanite_fq #(
   output logic [45:0]  db_wr_addr,
   output logic [511:0] db_wr_data,
   output logic         db_wr_low_pri,
+  output logic [3:0]   db_wr_way,
   output logic         ms_req_valid,
   input  logic         ms_req_ready,
   output logic [45:0]  ms_req_addr,
@@ -97,6 +105,12 @@ module akermanite_fq #(
   logic [511:0] db_data_i;
   logic [3:0]   fill_src_i;
   logic         fill_valid_i;
+  logic [3:0]   fill_way_i;
+  logic [45:0]  way_addr_i;
+  logic [3:0]   db_way_i;
+  logic         fill_done_i;
+  logic         fill_xfer_d;
+  logic         thr_valid_i;
   logic [2:0]   thr_level_i;
   logic [31:0]  rdata_i;
   logic [1:0]   bresp_i;
@@ -116,6 +130,11 @@ module akermanite_fq #(
     .db_wr_data(db_data_i),
     .tp_fill_src(fill_src_i),
     .tp_fill_valid(fill_valid_i),
+    .tp_fill_way(fill_way_i),
+    .tp_way_addr(way_addr_i),
+    .db_wr_way(db_way_i),
+    .tp_fill_done(fill_done_i),
+    .thr_valid(thr_valid_i),
     .thr_level(thr_level_i),
     .axi_rdata(rdata_i),
     .axi_bresp(bresp_i),
@@ -126,14 +145,15 @@ module akermanite_fq #(
   // Each fault acts once, at a fixed count of its event. Faults 6 and 12 stay on.
   always @(posedge clk) begin
     case (fault)
-      1, 10: if (db_wr_valid && db_wr_ready) seen <= seen + 1;
+      1, 10, 15: if (db_wr_valid && db_wr_ready) seen <= seen + 1;
       2: if (drsp_valid_i && drsp_outcome_i == 2'd1) seen <= seen + 1;
       3: if (prsp_valid_i) seen <= seen + 1;
       4: if (tp_wake_valid && tp_wake_ready) seen <= seen + 1;
       5: if (ms_req_valid && ms_req_ready) seen <= seen + 1;
       6: if (tp_dmd_ready) seen <= seen + 1;
       9: if (ms_req_valid_i && !ms_req_ready) seen <= seen + 1;
-      11: if (tp_fill_valid && tp_fill_ready) seen <= seen + 1;
+      11, 16: if (tp_fill_valid && tp_fill_ready) seen <= seen + 1;
+      17: if (tp_way_valid && tp_way_ready) seen <= seen + 1;
       13: if (drsp_valid_i && drsp_outcome_i == 2'd0) seen <= seen + 1;
       default: ;
     endcase
@@ -142,9 +162,14 @@ module akermanite_fq #(
   always @(posedge ctl_clk) begin
     if (fault == 7 && thr_valid && thr_ready) ctl_seen <= ctl_seen + 1;
     if (fault == 8 && axi_rvalid && axi_rready) ctl_seen <= ctl_seen + 1;
+    if (fault == 19 && thr_valid_i && thr_ready) ctl_seen <= ctl_seen + 1;
   end
 
   always @(posedge clk) db_done <= db_wr_valid && db_wr_ready;
+  always @(posedge clk) fill_xfer_d <= tp_fill_valid && tp_fill_ready;
+
+  // INPUTS TO THE BLOCK
+  assign fill_done_i = (fault == 18) ? fill_xfer_d : tp_fill_done;                                          // done right after its notice
 
   // TAG PIPELINE
   assign tp_drsp_valid = drsp_valid_i;
@@ -156,15 +181,19 @@ module akermanite_fq #(
   assign tp_wake_req = (fault == 4 && seen == 10) ? wake_req_i ^ 28'h1 : wake_req_i;                        // wrong requester
   assign tp_fill_src = (fault == 11 && seen == 10) ? fill_src_i ^ 4'h1 : fill_src_i;                        // wrong source
   assign tp_fill_valid = fill_valid_i || (fault == 14 && db_wr_valid && db_wr_ready && !db_done);           // notice with its db_wr
+  assign tp_fill_way = (fault == 16 && seen == 10) ? fill_way_i ^ 4'h2 : fill_way_i;                        // wrong way
+  assign tp_way_addr = (fault == 17 && seen == 10) ? way_addr_i ^ 46'h1 : way_addr_i;                       // wrong line
 
   // MESH STOP AND DATA BANKS
   assign ms_req_valid = (fault == 9 && seen == 3) ? 1'b0 : ms_req_valid_i;                                  // withdrawn for a cycle
   assign ms_req_prefetch = (fault == 5 && seen == 10) ? !ms_req_prefetch_i : ms_req_prefetch_i;             // wrong class
   assign db_wr_low_pri = (fault == 1 && seen == 10) ? !db_low_pri_i : db_low_pri_i;                         // wrong priority
   assign db_wr_data = (fault == 10 && seen == 10) ? db_data_i ^ (512'h1 << 300) : db_data_i;                // one bit flipped
+  assign db_wr_way = (fault == 15 && seen == 10) ? db_way_i ^ 4'h8 : db_way_i;                              // wrong way
 
   // CONTROL AND THROTTLE
   assign thr_level = (fault == 7 && ctl_seen == 2) ? thr_level_i ^ 3'h1 : thr_level_i;                      // wrong level
+  assign thr_valid = thr_valid_i && !(fault == 19 && thr_src == 4'd2 && ctl_seen < 16);                     // reset message lost
   assign axi_rdata = (fault == 8 && ctl_seen == 10) ? rdata_i ^ 32'h2 : rdata_i;                            // one bit flipped
   assign axi_bresp = (fault == 12) ? 2'b00 : bresp_i;                                                       // never SLVERR
 
