@@ -1,6 +1,10 @@
 # ENVIRONMENT
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_outputs]
+# The hand-off views are written without the driver and load, which the top
+# supplies, so that the timing model does not count them twice.
+if {![info exists ::hand_off]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 4 [all_outputs]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95

@@ -112,14 +112,14 @@ foreach inst [$block getInsts] {
     set fill_bottom [expr {min($fill_bottom, [[$inst getBBox] yMin])}]
   }
 }
-set data_bank [ports_matching {db_wr_data* db_wr_addr* db_wr_valid db_wr_ready db_wr_low_pri}]
+set data_bank [ports_matching {db_wr_data* db_wr_addr* db_wr_way* db_wr_valid db_wr_ready db_wr_low_pri}]
 set beside 0
 foreach slot $west {
   if {[lindex $slot 0] >= $fill_bottom} { incr beside }
 }
 set count [expr {max($beside, [llength $data_bank])}]
 place_on_slots west $data_bank [lrange $west 0 [expr {$count - 1}]]
-set tag_pipeline [ports_matching {tp_dmd_* tp_drsp_* tp_pf_* tp_prsp_* tp_evict_* tp_use_* tp_fill_* tp_wake_*}]
+set tag_pipeline [ports_matching {tp_dmd_* tp_drsp_* tp_pf_* tp_prsp_* tp_evict_* tp_use_* tp_way_* tp_grant_* tp_fill_* tp_wake_*}]
 place_on_slots west $tag_pipeline [lrange $west $count end]
 
 # EAST: MESH STOP

@@ -39,7 +39,7 @@ reset-xcheck-bad: design.json scripts/reset_xcheck.sv tests/cases/reset_xcheck_b
 # written from it is simulated in Icarus with cells made from the Liberty.
 # SCAN_DB names the database, placed.odb unless given.
 SCAN_DB     ?= build/flow/placed.odb
-SCAN_BUILD  := build/checks/scan
+SCAN_BUILD  ?= build/checks/scan
 SCAN_LIMIT  := 600
 SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
 SCAN_LIBS    = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT,\

@@ -4,10 +4,14 @@ design = "design.json"
 # ctl_clk is divided from the same source as clk, with every rising edge on one of clk
 related_clocks = [["clk", "ctl_clk"]]
 
+# The flow's work folder, so that a run in another folder can be judged with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/akermanite_fq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/akermanite_fq/base/6_final.odb"
-gds = "build/flow/results/asap7/akermanite_fq/base/6_final.gds"
+synth = "$flow/results/asap7/akermanite_fq/base/1_2_yosys.v"
+odb = "$flow/results/asap7/akermanite_fq/base/6_final.odb"
+gds = "$flow/results/asap7/akermanite_fq/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x28"
