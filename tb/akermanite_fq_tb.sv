@@ -64,6 +64,7 @@ package fq_bench_pkg;
     localparam int INJ_BEAT1_OTHER  = 4;
     localparam int INJ_DONE_AGAIN   = 5;
     localparam int INJ_GIVEN_ID     = 6;
+    localparam int INJ_BEAT1_GIVEN  = 7;
 
     // BENCH STATE
     fq_model      model = new();
@@ -422,10 +423,15 @@ package fq_bench_pkg;
             show_beat(id, 0, 2);
           end
         end else if (ms_phase == 1 && ms_inject.size() > 0 &&
-                     (ms_inject[0] == INJ_BEAT0_INSIDE || ms_inject[0] == INJ_BEAT1_OTHER)) begin
-          // Every second beat 1 of another id differs in bit 5 alone, which no entry number sets.
+                     (ms_inject[0] == INJ_BEAT0_INSIDE || ms_inject[0] == INJ_BEAT1_OTHER ||
+                      (ms_inject[0] == INJ_BEAT1_GIVEN && c == ms_gap_until))) begin
+          // Every second beat 1 of another id differs in bit 5 alone, which no entry number sets. A beat 1 of a given id
+          // comes only in the cycle after a beat 0, so that each line takes one.
           if (ms_inject[0] == INJ_BEAT0_INSIDE) begin
             show_beat($urandom_range(1) ? ms_cur : $urandom_range(63), 0, 2);
+          end else if (ms_inject[0] == INJ_BEAT1_GIVEN) begin
+            bench_check(inj_given[0] != ms_cur, $sformatf("beat 1 of id %0d planned as an order error inside its own line", ms_cur));
+            show_beat(inj_given[0], 1, 2);
           end else begin
             show_beat(ms_cur ^ ((inj_other % 2) ? 32 : 1 + $urandom_range(30)), 1, 2);
             inj_other++;
@@ -554,7 +560,7 @@ package fq_bench_pkg;
             if (ms_inject[0] == INJ_BAD_ID || ms_inject[0] == INJ_DONE_AGAIN || ms_inject[0] == INJ_GIVEN_ID) inj_id++;
             else inj_order++;
           end
-          if (ms_inject[0] == INJ_GIVEN_ID) void'(inj_given.pop_front());
+          if (ms_inject[0] == INJ_GIVEN_ID || ms_inject[0] == INJ_BEAT1_GIVEN) void'(inj_given.pop_front());
           void'(ms_inject.pop_front());
         end
         ms_shown = 0;
@@ -1131,11 +1137,13 @@ package fq_bench_pkg;
       axi_write(A_RESERVE, 4);
     endtask
 
-    // Every entry in turn is the only free one and still holds its last line. A demand in the cycle after beat 1 of
-    // that line is retried. After the release, a prefetch to the line is retried by a RESERVE of 1, and a demand to it
-    // then takes the entry.
+    // Every entry in turn is the only free one and still holds its last line. Demands to that line in the cycles of
+    // its two beats merge, one in the cycle after beat 1 is retried, and a beat 0 with the entry's id in that cycle is
+    // an id error, because the read is no longer outstanding. After the release, a prefetch to the line is retried by a
+    // RESERVE of 1, and a demand to it then takes the entry.
     task entry_sweep();
       logic [45:0] lines[ENTRIES];
+      logic [31:0] d;
       int t0 = cycle;
       axi_write(A_RESERVE, 1);
       foreach (lines[i]) begin
@@ -1148,27 +1156,41 @@ package fq_bench_pkg;
       bench_check(model.free_count(cycle) == 0, "queue not filled before the entry sweep");
       foreach (lines[i]) begin
         fq_line line = model.ent[model.entry_of(lines[i])];
+        fq_line again;
         int t = cycle + 2;
         ms_hold[lines[i]] = t;
-        dmd_at(lines[i], t + 2);
+        for (int k = 0; k <= 2; k++) dmd_at(lines[i], t + k);
+        ms_inject.push_back(INJ_GIVEN_ID);
+        inj_given.push_back(line.entry);
+        inj_not_before = t + 2;
         while (line.rel == NEVER && cycle < t + 60) @(tick);
         ms_hold[lines[i]] = NEVER;
         pf_at(lines[i], 6, line.rel + 3);
         dmd_at(lines[i], line.rel + 5);
-        while (model.entry_of(lines[i]) < 0 && cycle < t + 80) @(tick);
-        bench_check(line.b1 == t + 1 && model.entry_of(lines[i]) == line.entry,
-                    $sformatf("line %h of entry %0d: beat 1 in %0d, planned for %0d, and taken again by entry %0d", lines[i],
-                              line.entry, line.b1, t + 1, model.entry_of(lines[i])));
+        while (model.ent[line.entry] == line && cycle < t + 80) @(tick);
+        again = model.ent[line.entry];
+        bench_check(line.b1 == t + 1 && line.waiters.size() == 3,
+                    $sformatf("line %h of entry %0d: beat 1 in %0d, planned for %0d, and %0d waiters, expected 3", lines[i],
+                              line.entry, line.b1, t + 1, line.waiters.size()));
+        bench_check(again.addr == lines[i] && again.alloc_cycle == line.rel + 6,
+                    $sformatf("entry %0d taken again by %h in %0d, expected by %h in %0d", line.entry, again.addr,
+                              again.alloc_cycle, lines[i], line.rel + 6));
       end
+      inj_not_before = 0;
       foreach (lines[i]) ms_hold.delete(lines[i]);
       while (!model.idle() && cycle < t0 + 1200) @(tick);
+      axi_read(A_FILL_ERRORS, d);
+      bench_check(d == {16'(inj_id), 16'(inj_order)} && inj_id == ENTRIES && inj_order == 0,
+                  $sformatf("FILL_ERRORS %h after the entry sweep, %0d id errors injected, expected %0d", d, inj_id, ENTRIES));
       axi_write(A_RESERVE, 4);
     endtask
 
     // Every entry is released in turn, by ascending or descending entry number, and keeps its last line. The data banks
-    // hold db_wr_ready low until the last beat 1, so every line after the first waits in the fill buffers, and a demand
-    // in the cycle after each beat 1 is retried. With RESERVE at 63, a prefetch to each of these lines is then retried,
-    // and never dropped as a duplicate of a free entry.
+    // hold db_wr_ready low until the last beat 1, so every line after the first waits in the fill buffers. Between the
+    // two beats of each line comes a beat 1 with the id of the line before, which is closed and still waiting, and the
+    // first line takes the id of the last. Each is an order error. A demand in the cycle after each beat 1 is retried.
+    // With RESERVE at 63, a prefetch to each of these lines is then retried, and never dropped as a duplicate of a free
+    // entry.
     task stale_entries(bit descending);
       logic [45:0] lines[ENTRIES];
       fq_line ends[ENTRIES];
@@ -1183,21 +1205,25 @@ package fq_bench_pkg;
       wait_cycles(ms_lat_max);
       bench_check(model.free_count(cycle) == 0, "queue not filled before the stale entries");
 
-      // beats every second cycle, each followed by a demand
+      // a line every third cycle, with a stray beat 1 and a demand
       t = cycle + 2;
       foreach (lines[i]) begin
         int e = model.entry_of(lines[i]);
         int k = descending ? ENTRIES - 1 - e : e;
         ends[k] = model.ent[e];
-        ms_hold[lines[i]] = t + 2 * k;
+        ms_hold[lines[i]] = t + 3 * k;
       end
-      pat_db = '{100, t, t + 2 * ENTRIES + 2};
-      foreach (ends[k]) dmd_at(ends[k].addr, t + 2 * k + 2);
+      foreach (ends[k]) begin
+        ms_inject.push_back(INJ_BEAT1_GIVEN);
+        inj_given.push_back(ends[(k + ENTRIES - 1) % ENTRIES].entry);
+        dmd_at(ends[k].addr, t + 3 * k + 3);
+      end
+      pat_db = '{100, t, t + 3 * ENTRIES + 2};
       axi_write(A_RESERVE, 63);
       while (!model.idle() && cycle < t0 + 500) @(tick);
       foreach (ends[k])
-        bench_check(ends[k].b1 == t + 2 * k + 1, $sformatf("beat 1 of entry %0d in %0d, planned for %0d", ends[k].entry,
-                                                           ends[k].b1, t + 2 * k + 1));
+        bench_check(ends[k].b1 == t + 3 * k + 2, $sformatf("beat 1 of entry %0d in %0d, planned for %0d", ends[k].entry,
+                                                           ends[k].b1, t + 3 * k + 2));
 
       foreach (lines[i]) begin
         ms_hold.delete(lines[i]);
@@ -1296,6 +1322,10 @@ package fq_bench_pkg;
       stale_entries(0);
       stale_entries(1);
       drain(600);
+      axi_read(A_FILL_ERRORS, d);
+      bench_check(d == {16'(inj_id), 16'(inj_order)} && inj_order == 2 * ENTRIES,
+                  $sformatf("FILL_ERRORS %h after the stale entries, %0d order errors injected, expected %0d", d, inj_order,
+                            2 * ENTRIES));
 
       // an interval ended at once shows the counts of the merges above
       axi_write(A_INTERVAL, 256);
@@ -1486,11 +1516,11 @@ package fq_bench_pkg;
 
     // Entries m, m + 4, m + 8 and so on are the only free ones, so every new line writes waiter slot 0 in macro m.
     // Eight new lines and four third waiters (slot 2 of entries m + 2, m + 6, ...) write macro m in twelve consecutive
-    // lookups, while entries m + 3, m + 7, ... with two waiters each, slot 1 in macro m, complete every second cycle.
-    // Their install dones are held until the burst is over, so that no other entry comes free. The lines of entries
-    // m, m + 4, ... measure the delay from beat 1 to the first wake-up, and skew moves the completions against the
-    // burst. Every requester must be woken exactly once, which the model checks.
-    task waiter_alloc_burst(int m, int skew);
+    // lookups, the merges first when merges_first is set, while entries m + 3, m + 7, ... with two waiters each, slot 1
+    // in macro m, complete every second cycle. Their install dones are held until the burst is over, so that no other
+    // entry comes free. The lines of entries m, m + 4, ... measure the delay from beat 1 to the first wake-up, and skew
+    // moves the completions against the burst. Every requester must be woken exactly once, which the model checks.
+    task waiter_alloc_burst(int m, int skew, bit merges_first);
       logic [45:0] lines[ENTRIES];
       logic [45:0] fresh_lines[ENTRIES / 4];
       logic [45:0] ends3[$];
@@ -1542,12 +1572,13 @@ package fq_bench_pkg;
 
       // the burst, with the first slot-1 read of the completions planned for its first lookup
       t = cycle + 40;
+      if (merges_first) foreach (merges2[i]) dmd_at(merges2[i], t + i);
       foreach (fresh_lines[i]) begin
         fresh_lines[i] = fresh();
         ms_hold[fresh_lines[i]] = NEVER;
-        dmd_at(fresh_lines[i], t + i);
+        dmd_at(fresh_lines[i], t + (merges_first ? 4 : 0) + i);
       end
-      foreach (merges2[i]) dmd_at(merges2[i], t + ENTRIES / 4 + i);
+      if (!merges_first) foreach (merges2[i]) dmd_at(merges2[i], t + ENTRIES / 4 + i);
       foreach (ends3[i]) begin
         ms_hold[ends3[i]] = t - lat + skew + 2 * i;
         done_hold[ends3[i]] = t + 16;
@@ -1564,8 +1595,8 @@ package fq_bench_pkg;
                               t - lat + skew + 2 * i + 1));
         if (ends3_lines[i].wake_first > t && ends3_lines[i].wake_first <= t + ENTRIES / 4 + 4) in_burst++;
       end
-      $display("NOTE waiter allocation burst in macro %0d, skew %0d: %0d of %0d completions woke during its lookups", m, skew,
-               in_burst, ends3_lines.size());
+      $display("NOTE waiter allocation burst in macro %0d, skew %0d%s: %0d of %0d completions woke during its lookups", m, skew,
+               merges_first ? ", merges first" : "", in_burst, ends3_lines.size());
       foreach (lines[i]) ms_hold.delete(lines[i]);
       foreach (fresh_lines[i]) ms_hold.delete(fresh_lines[i]);
       done_hold.delete();
@@ -1578,7 +1609,7 @@ package fq_bench_pkg;
     task test_completion();
       logic [31:0] d;
       int kinds[$] = '{INJ_BEAT1_FIRST, INJ_BAD_ID, INJ_BEAT0_INSIDE, INJ_BEAT1_OTHER, INJ_DONE_AGAIN};
-      max_cycles = 6000;
+      max_cycles = 7000;
       bring_up();
       ms_lat_min = 8;
       ms_lat_max = 40;
@@ -1630,8 +1661,8 @@ package fq_bench_pkg;
                             4 + 2 * (ENTRIES + 1 + 100) + inj_planned));
       grant_held();
       for (int m = 0; m < 4; m++) begin
-        waiter_alloc_burst(m, 0);
-        waiter_alloc_burst(m, -3);
+        waiter_alloc_burst(m, 0, 0);
+        waiter_alloc_burst(m, -3, 1);
       end
       require('{CV_ERR_BEAT1_FIRST, CV_ERR_ID, CV_ERR_BEAT0_IN_LINE, CV_ERR_BEAT1_WRONG_ID, CV_DB_STALL, CV_NOTICE_STALL,
                 CV_WAKE_STALL, CV_WAY_STALL, CV_GRANT_HELD});
@@ -2698,8 +2729,8 @@ package fq_bench_pkg;
     endtask
 
     // One grant and one install done that nothing is owed, every so many cycles, each sent once nothing of its kind is
-    // owed. They start after more than 64 lines have completed, so that every order pointer of the block has wrapped at
-    // least once, and go on while more wrap. Each must be ignored, and a stray one taken for a line would release it
+    // owed. They start after more than 64 lines have completed and go on for hundreds more, so that an order kept
+    // modulo the queue size has wrapped once and twice. Each must be ignored. One taken for a line would release it
     // early or free its entry twice, which the model sees in the lookups.
     task stray_answers(int every);
       bench_check(model.released_lines > 64, $sformatf("stray grants and dones start after %0d lines, not above 64",
