@@ -324,6 +324,8 @@ The outcome of a demand to line A:
    prefetch flag clear and source 0.
 
 A demand accepted in the same cycle as beat 1 of its line can still merge.
+The block keeps no retried request. The tag pipeline replays it, and the
+replay looks up the tags again, so that it hits a line installed meanwhile.
 
 Prefetch admission
 ------------------
@@ -428,7 +430,7 @@ A line completes in this order:
 
 1. Beat 1 is accepted. The entry is closed to merges for demands accepted
    from the next cycle on.
-2. After the line's grant has arrived, the line is written to the data banks
+2. In a cycle after the line's grant, the line is written to the data banks
    by one ``db_wr`` transfer, with ``db_wr_way`` set to the granted way and
    ``db_wr_low_pri`` set when the entry was allocated by a prefetch and no
    demand merged into it.

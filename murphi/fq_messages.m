@@ -1,22 +1,26 @@
 const
   ENTRIES: 2;
   LINES: 3;
+  WAYS: 1;
   REQUESTERS: 2;
   SLOTS: 2;                     -- waiter slots per entry, 4 in the design
   RESERVE: 0;                   -- demand reserve, 4 after reset
+  CORE_RESET: true;
 
 type
   Entry: scalarset(ENTRIES);
   EntryCount: 0..ENTRIES;
   Position: 0..ENTRIES-1;
   Line: scalarset(LINES);
+  Way: scalarset(WAYS);
   Requester: scalarset(REQUESTERS);
   Slot: 0..SLOTS-1;
   SlotCount: 0..SLOTS;
 
   Phase: enum { Free, Queued, Presented, Sent, Filling, Closed, Written };
-  Notice: enum { NotSent, OnLink, Taken };
-  Want: enum { Idle, Wanting, Asking, Waiting };
+  WayState: enum { NoWay, WayOnLink, WayTaken, Granted };
+  Notice: enum { NotSent, OnLink, Taken, Done };
+  Want: enum { Idle, Missed, Asking, Waiting };
   MeshRead: enum { NoRead, Pending, FirstBeat, SecondBeat, Returned };
 
   EntryState: record
@@ -29,6 +33,8 @@ type
     wakes: SlotCount;           -- wake-ups put on the link
     woken: SlotCount;           -- wake-ups taken
     notice: Notice;
+    way_state: WayState;
+    way: Way;
   end;
 
   EntryQueue: record
@@ -39,6 +45,18 @@ type
   RequesterState: record
     want: Want;
     line: Line;
+    stale: boolean;             -- ghost, tags read before the install of the line
+  end;
+
+  Tag: record
+    valid: boolean;
+    reserved: boolean;
+    line: Line;
+  end;
+
+  WayLink: record
+    valid: boolean;
+    entry: Entry;
   end;
 
   DemandLink: record
@@ -71,6 +89,7 @@ type
     valid: boolean;
     entry: Entry;
     line: Line;
+    way: Way;
     low: boolean;
     epoch: boolean;
   end;
@@ -79,6 +98,7 @@ type
     valid: boolean;
     entry: Entry;
     line: Line;
+    way: Way;
   end;
 
   WakeLink: record
@@ -96,8 +116,12 @@ type
 var
   -- TAG PIPELINE
   requester: array [Requester] of RequesterState;
+  tag: array [Way] of Tag;
+  granting: EntryQueue;                   -- way requests taken, in order
+  installing: EntryQueue;                 -- install notices taken, in order
   demand: DemandLink;
   prefetch: PrefetchLink;
+  way_request: WayLink;
   notice: NoticeLink;
   wake: WakeLink;
 
@@ -108,10 +132,14 @@ var
   merged: array [Entry] of boolean;       -- ghost
   promotions: EntryQueue;
   held: record valid: boolean; entry: Entry; end;   -- beat-0 register
+  asking: EntryQueue;                     -- lines after beat 0 without a way request
   order: EntryQueue;                      -- closed lines, beat-1 order
   written: EntryQueue;                    -- lines after the data-bank write
   request: RequestLink;
   bank: BankLink;
+
+  -- DATA BANKS
+  data: array [Way] of Line;              -- ghost, the line whose data a way holds
 
   -- MESH STOP
   mesh: array [Entry] of MeshState;
@@ -153,7 +181,38 @@ begin
   return exists i: Position do i < q.count & q.item[i] = e endexists;
 end;
 
--- FILL QUEUE HELPERS
+-- TAG PIPELINE ROUTINES
+
+function Cached(l: Line): boolean;
+begin
+  return exists w: Way do tag[w].valid & tag[w].line = l endexists;
+end;
+
+-- A request that read the tags before the install of its line and has not
+-- been transferred holds back the install done.
+function HeldBack(l: Line): boolean;
+begin
+  return exists r: Requester do
+    requester[r].want = Missed & requester[r].stale & requester[r].line = l
+  endexists;
+end;
+
+-- A miss waits in the tag pipeline before its transfer, and a hit is served
+-- at once.
+procedure ReadTags(r: Requester);
+begin
+  if Cached(requester[r].line) then
+    cover "demand hits a line that the queue installed" true;
+    requester[r].want := Idle;
+    undefine requester[r].line;
+    undefine requester[r].stale;
+  else
+    requester[r].want := Missed;
+    requester[r].stale := false;
+  endif;
+end;
+
+-- FILL QUEUE ROUTINES
 
 function InFlight(e: Entry): boolean;
 begin
@@ -214,6 +273,7 @@ begin
   entry[e].wakes := 0;
   entry[e].woken := 0;
   entry[e].notice := NotSent;
+  entry[e].way_state := NoWay;
   epoch[e] := !epoch[e];
   merged[e] := false;
 end;
@@ -223,6 +283,13 @@ begin
   entry[e].waiter[entry[e].waiters] := r;
   entry[e].waiters := entry[e].waiters + 1;
   requester[r].want := Waiting;
+end;
+
+procedure CheckFetch(l: Line);
+begin
+  if Cached(l) then
+    error "line fetched again while the cache holds it";
+  endif;
 end;
 
 procedure ClearDemand();
@@ -240,6 +307,17 @@ begin
   for r: Requester do
     requester[r].want := Idle;
   endfor;
+  undefine tag;
+  for w: Way do
+    tag[w].valid := false;
+    tag[w].reserved := false;
+  endfor;
+  undefine granting;
+  granting.count := 0;
+  undefine installing;
+  installing.count := 0;
+  undefine way_request;
+  way_request.valid := false;
   undefine demand;
   demand.valid := false;
   undefine prefetch;
@@ -261,6 +339,8 @@ begin
   promotions.count := 0;
   undefine held;
   held.valid := false;
+  undefine asking;
+  asking.count := 0;
   undefine order;
   order.count := 0;
   undefine written;
@@ -269,6 +349,7 @@ begin
   request.valid := false;
   undefine bank;
   bank.valid := false;
+  undefine data;
   undefine fill;
   fill.valid := false;
 end;
@@ -276,34 +357,85 @@ end;
 -- TAG PIPELINE
 
 ruleset r: Requester; l: Line do
-  rule "requester misses"
-    requester[r].want = Idle
+  rule "requester reads the tags"
+    requester[r].want = Idle & !Cached(l)
   ==>
   begin
-    requester[r].want := Wanting;
     requester[r].line := l;
+    ReadTags(r);
   end;
 end;
 
 ruleset r: Requester do
   rule "demand offered"
-    requester[r].want = Wanting & !demand.valid
+    requester[r].want = Missed & !demand.valid
   ==>
   begin
+    cover "demand that read the tags before the install transferred after it"
+      requester[r].stale;
     demand.valid := true;
     demand.requester := r;
     demand.line := requester[r].line;
     requester[r].want := Asking;
+    undefine requester[r].stale;
   end;
 end;
 
+ruleset r: Requester do
+  rule "demand sent back to the tag lookup"
+    requester[r].want = Missed
+  ==>
+  begin
+    ReadTags(r);
+  end;
+end;
+
+-- A prefetch that hits in the tags is not sent. One that misses goes onto the
+-- link in the same step, so it never waits between the lookup and the link.
 ruleset l: Line do
   rule "prefetch offered"
-    !prefetch.valid
+    !prefetch.valid & !Cached(l)
   ==>
   begin
     prefetch.valid := true;
     prefetch.line := l;
+  end;
+end;
+
+rule "way request taken"
+  way_request.valid
+==>
+var
+  e: Entry;
+begin
+  e := way_request.entry;
+  if entry[e].way_state != WayOnLink then
+    error "way request not presented by the queue";
+  endif;
+  entry[e].way_state := WayTaken;
+  Append(granting, e);
+  undefine way_request;
+  way_request.valid := false;
+end;
+
+-- The grant evicts the victim and reserves its way until the install.
+ruleset w: Way do
+  rule "way granted"
+    granting.count > 0 & !tag[w].reserved
+  ==>
+  var
+    e: Entry;
+  begin
+    e := granting.item[0];
+    cover "grant evicts a valid line" tag[w].valid;
+    cover "grant evicts a line still in flight" tag[w].valid & Owned(tag[w].line);
+    Delete(granting, e);
+    tag[w].valid := false;
+    tag[w].reserved := true;
+    undefine tag[w].line;
+    undefine data[w];
+    entry[e].way_state := Granted;
+    entry[e].way := w;
   end;
 end;
 
@@ -312,14 +444,44 @@ rule "install notice taken"
 ==>
 var
   e: Entry;
+  w: Way;
+  l: Line;
 begin
   e := notice.entry;
-  if entry[e].phase != Written | entry[e].line != notice.line then
+  w := notice.way;
+  l := notice.line;
+  if entry[e].phase != Written | entry[e].line != l then
     error "install notice before the data-bank write";
   endif;
+  if !tag[w].reserved | isundefined(data[w]) then
+    error "install names a way that does not hold the line";
+  endif;
+  if data[w] != l then
+    error "install names a way that does not hold the line";
+  endif;
+  tag[w].valid := true;
+  tag[w].reserved := false;
+  tag[w].line := l;
+  for r: Requester do
+    if requester[r].want = Missed & requester[r].line = l then
+      requester[r].stale := true;
+    endif;
+  endfor;
   entry[e].notice := Taken;
+  Append(installing, e);
   undefine notice;
   notice.valid := false;
+end;
+
+rule "install done"
+  installing.count > 0 & !HeldBack(entry[installing.item[0]].line)
+==>
+var
+  e: Entry;
+begin
+  e := installing.item[0];
+  Delete(installing, e);
+  entry[e].notice := Done;
 end;
 
 rule "wake-up taken"
@@ -360,7 +522,8 @@ begin
     if Owner(demand.line, e) then
       if entry[e].phase = Closed | entry[e].phase = Written | entry[e].waiters = SLOTS then
         cover "demand retried by a closed entry" entry[e].waiters < SLOTS;
-        requester[r].want := Wanting;
+        cover "demand retried after the install" entry[e].notice = Taken | entry[e].notice = Done;
+        ReadTags(r);
       else
         cover "demand merges after beat 0" entry[e].phase = Filling;
         AddWaiter(e, r);
@@ -385,6 +548,7 @@ ruleset e: Entry do
     open & demand.valid & !Owned(demand.line) & !InFlight(e)
   ==>
   begin
+    CheckFetch(demand.line);
     Allocate(e, demand.line, false);
     AddWaiter(e, demand.requester);
     ClearDemand();
@@ -396,7 +560,7 @@ rule "demand retried with no free entry"
 ==>
 begin
   cover "demand retried with no free entry" true;
-  requester[demand.requester].want := Wanting;
+  ReadTags(demand.requester);
   ClearDemand();
 end;
 
@@ -406,6 +570,7 @@ ruleset e: Entry do
   ==>
   begin
     cover "prefetch admitted while a demand line is in flight" Frees() < ENTRIES;
+    CheckFetch(prefetch.line);
     Allocate(e, prefetch.line, true);
     undefine prefetch;
     prefetch.valid := false;
@@ -416,6 +581,8 @@ rule "prefetch dropped or retried"
   open & prefetch.valid & (Owned(prefetch.line) | Frees() <= RESERVE)
 ==>
 begin
+  cover "prefetch dropped after the install"
+    exists e: Entry do Owner(prefetch.line, e) & entry[e].notice != NotSent endexists;
   undefine prefetch;
   prefetch.valid := false;
 end;
@@ -488,7 +655,7 @@ begin
     else
       cover "promotion ignored after the data started" true;
       cover "release waits for a presented promotion"
-        entry[e].phase = Written & entry[e].notice = Taken & entry[e].woken = entry[e].waiters;
+        entry[e].phase = Written & entry[e].notice = Done & entry[e].woken = entry[e].waiters;
       if mesh[e].epoch != request.epoch then
         error "promotion of another read of the entry";
       endif;
@@ -555,6 +722,7 @@ begin
     held.valid := true;
     held.entry := e;
     entry[e].phase := Filling;
+    Append(asking, e);
     if Holds(promotions, e) then
       cover "queued promotion cancelled by beat 0" true;
       Delete(promotions, e);
@@ -575,10 +743,25 @@ begin
   fill.valid := false;
 end;
 
+-- WAY REQUESTS
+
+rule "way request presented"
+  !way_request.valid & asking.count > 0
+==>
+var
+  e: Entry;
+begin
+  e := asking.item[0];
+  Delete(asking, e);
+  way_request.valid := true;
+  way_request.entry := e;
+  entry[e].way_state := WayOnLink;
+end;
+
 -- COMPLETION
 
 rule "line presented to the data banks"
-  !bank.valid & order.count > 0
+  !bank.valid & order.count > 0 & entry[order.item[0]].way_state = Granted
 ==>
 var
   e: Entry;
@@ -588,6 +771,7 @@ begin
   bank.valid := true;
   bank.entry := e;
   bank.line := entry[e].line;
+  bank.way := entry[e].way;
   bank.low := entry[e].prefetch & !entry[e].promoted;
   bank.epoch := epoch[e];
 end;
@@ -605,6 +789,10 @@ begin
   if bank.low != (entry[e].prefetch & !merged[e]) then
     error "low-priority flag does not match the merges";
   endif;
+  if tag[bank.way].valid then
+    error "line written into a way that the tags still show valid";
+  endif;
+  data[bank.way] := bank.line;
   entry[e].phase := Written;
   Append(written, e);
   undefine bank;
@@ -628,6 +816,7 @@ begin
         notice.valid := true;
         notice.entry := e;
         notice.line := entry[e].line;
+        notice.way := entry[e].way;
         entry[e].notice := OnLink;
       endif;
     endif;
@@ -658,10 +847,15 @@ begin
   endfor;
 end;
 
+-- The entry stays in flight for four cycles after its last transfer, so that
+-- every request transferred by then reaches the lookup. Without cycles, the
+-- release waits until no request for the line is on either link.
 ruleset e: Entry do
   rule "entry released"
-    entry[e].phase = Written & entry[e].notice = Taken & entry[e].woken = entry[e].waiters
+    entry[e].phase = Written & entry[e].notice = Done & entry[e].woken = entry[e].waiters
     & !(request.valid & request.entry = e & request.promote)
+    & !(demand.valid & demand.line = entry[e].line)
+    & !(prefetch.valid & prefetch.line = entry[e].line)
   ==>
   begin
     if Holds(promotions, e) then
@@ -677,7 +871,7 @@ end;
 -- CORE RESET
 
 rule "core reset"
-  true
+  CORE_RESET
 ==>
 begin
   cover "core reset with reads outstanding" !MeshIdle();
@@ -691,6 +885,8 @@ begin
   promotions.count := 0;
   undefine held;
   held.valid := false;
+  undefine asking;
+  asking.count := 0;
   undefine order;
   order.count := 0;
   undefine written;
@@ -699,14 +895,29 @@ begin
   request.valid := false;
   undefine bank;
   bank.valid := false;
+
+  -- The tag pipeline shares the reset. Its reserved ways are freed, and every
+  -- miss it holds, or whose wake-up the reset lost, goes back to the tag lookup.
+  for w: Way do
+    tag[w].reserved := false;
+  endfor;
+  undefine granting;
+  granting.count := 0;
+  undefine installing;
+  installing.count := 0;
+  undefine way_request;
+  way_request.valid := false;
   undefine notice;
   notice.valid := false;
   undefine wake;
   wake.valid := false;
-  -- The tag pipeline replays the misses whose wake-ups the reset lost.
+  undefine demand;
+  demand.valid := false;
+  undefine prefetch;
+  prefetch.valid := false;
   for r: Requester do
-    if requester[r].want = Waiting then
-      requester[r].want := Wanting;
+    if requester[r].want != Idle then
+      ReadTags(r);
     endif;
   endfor;
 end;
@@ -736,6 +947,18 @@ invariant "every waiting requester is a waiter of its line's entry"
 
 invariant "no allocation before the mesh stop is idle"
   !open -> forall e: Entry do !InFlight(e) endforall;
+
+-- DATA
+
+invariant "a valid tag's way holds the data of its line"
+  forall w: Way do
+    tag[w].valid -> (!isundefined(data[w]) & data[w] = tag[w].line)
+  endforall;
+
+invariant "no line held in two ways"
+  forall a: Way do forall b: Way do
+    (a != b & tag[a].valid & tag[b].valid) -> tag[a].line != tag[b].line
+  endforall endforall;
 
 -- PROGRESS
 

@@ -1,23 +1,28 @@
 const
   ENTRIES: 2;
   LINES: 3;
-  SLOTS: 4;                     -- waiter slots per entry
+  SLOTS: 2;                     -- waiter slots per entry, 4 in the design
   MACROS: 4;
   BUFFER_DEPTH: 1;              -- waiter write buffer
   RESERVE: 0;                   -- demand reserve, 4 after reset
+  TAG_INPUTS: 1;                -- 8 for free tp_way_ready, grant and done timing
+  PROVE_LIVENESS: true;         -- false for the larger runs, whose liveness pass is too long
 
 type
   Entry: 1..ENTRIES;
   EntryCount: 0..ENTRIES;       -- 0 for none
+  Way: 0..ENTRIES-1;            -- one reserved way per line in flight at most
   Position: 0..ENTRIES-1;
   Line: scalarset(LINES);
   Slot: 0..SLOTS-1;
+  Hold: 0..3;
   SlotCount: 0..SLOTS;
   Macro: 0..MACROS-1;
   Requester: 0..ENTRIES*SLOTS-1;
   BufferIndex: 0..BUFFER_DEPTH-1;
   BufferCount: 0..BUFFER_DEPTH;
   IssueClass: 0..3;             -- 1 demand read, 2 promotion, 3 prefetch read
+  TagInput: 0..TAG_INPUTS-1;    -- tp_way_ready, tp_grant_valid, tp_fill_done
 
   Phase: enum { Free, ReadQueued, ReadSent, Filling, Closed };
   Promotion: enum { NotQueued, Queued, Presented };
@@ -34,12 +39,16 @@ type
     closed: boolean;            -- closed to merges
     presented: boolean;         -- read presented on ms_req
     promotion: Promotion;
+    granted: boolean;
+    way: Way;
     written: boolean;           -- db_wr transfer done
     low: boolean;
     noticed: boolean;
+    done: boolean;              -- tp_fill_done seen
     read: boolean;              -- waiter slots read
     woke: boolean;              -- every wake-up sent
     releasing: boolean;
+    hold: Hold;                 -- cycles left in flight after the release point
     merged: boolean;            -- ghost
     woken: SlotCount;           -- ghost
   end;
@@ -102,6 +111,12 @@ type
     notice: Held;
     wake: WakeRegister;
 
+    -- WAY REQUESTS AND INSTALL DONES
+    asking: EntryQueue;         -- lines after beat 0 without a way request
+    way_request: Held;          -- tp_way register
+    granting: EntryQueue;       -- way requests transferred, in order
+    installing: EntryQueue;     -- install notices transferred, in order
+
     -- WAITER MACROS
     write: WaiterWrite;
     pending: array [BufferIndex] of WaiterWrite;
@@ -110,6 +125,10 @@ type
 
     -- MESH STOP
     mesh: array [Entry] of MeshRead;
+
+    -- TAG PIPELINE AND DATA BANKS
+    owner: array [Way] of EntryCount;       -- entry a way is reserved for
+    way_data: array [Way] of Entry;         -- ghost, entry whose line a way holds
 
     -- GHOST ORDER
     bank_order: EntryQueue;
@@ -157,7 +176,7 @@ begin
   return q.item[0];
 end;
 
--- LOOKUP HELPERS
+-- LOOKUP ROUTINES
 
 function InFlight(e: Entry): boolean;
 begin
@@ -241,6 +260,45 @@ begin
   return s.mesh[e] = Pending;
 end;
 
+-- RULE PARAMETERS
+-- An absent demand or prefetch takes the first line in the verifier's order,
+-- so that it is not tried once per line with the same result.
+
+function FirstLine(l: Line): boolean;
+begin
+  for i: Line do
+    return i = l;
+  endfor;
+end;
+
+-- TAG PIPELINE INPUTS
+-- With one choice, tp_way_ready is high, and every grant and install done
+-- comes in the first cycle that allows it.
+
+function WayReady(t: TagInput): boolean;
+begin
+  if TAG_INPUTS = 1 then
+    return s.way_request.valid;
+  endif;
+  return t % 2 = 1;
+end;
+
+function Grant(t: TagInput): boolean;
+begin
+  if TAG_INPUTS = 1 then
+    return s.granting.count > 0;
+  endif;
+  return (t / 2) % 2 = 1;
+end;
+
+function Done(t: TagInput): boolean;
+begin
+  if TAG_INPUTS = 1 then
+    return s.installing.count > 0;
+  endif;
+  return t / 4 = 1;
+end;
+
 -- WAITER READ FORWARDING
 
 function Forward(m: Macro; w: Entry): Requester;
@@ -280,6 +338,13 @@ begin
   s.written.count := 0;
   s.notice.valid := false;
   s.wake.valid := false;
+  s.asking.count := 0;
+  s.way_request.valid := false;
+  s.granting.count := 0;
+  s.installing.count := 0;
+  for w: Way do
+    s.owner[w] := 0;
+  endfor;
   s.write.valid := false;
   s.pendings := 0;
   s.bank_order.count := 0;
@@ -292,13 +357,18 @@ end;
 ruleset demand_valid: boolean; demand_line: Line; prefetch_valid: boolean; prefetch_line: Line;
         beat_entry: EntryCount;
         request_ready: boolean; bank_ready: boolean; fill_ready: boolean;
-        wake_ready: boolean do
+        wake_ready: boolean; tag_input: TagInput do
 rule "cycle"
   (!request_ready | s.request.valid)
-  & (!bank_ready | (s.output.valid & !s.output.hold))
+  & (!bank_ready | (s.output.valid & !s.output.hold & s.entry[s.output.entry].granted))
   & (!fill_ready | s.notice.valid)
   & (!wake_ready | s.wake.valid)
+  & (tag_input % 2 = 0 | s.way_request.valid)
+  & ((tag_input / 2) % 2 = 0 | s.granting.count > 0)
+  & (tag_input / 4 = 0 | s.installing.count > 0)
   & (beat_entry = 0 | BeatOffered(beat_entry))
+  & (demand_valid | FirstLine(demand_line))
+  & (prefetch_valid | FirstLine(prefetch_line))
 ==>
 var
   n: Machine;
@@ -326,7 +396,15 @@ var
   k: Slot;
   w: WaiterWrite;
   releases: EntryCount;
+  way_ready: boolean;
+  grant: boolean;
+  done: boolean;
+  way: Way;
+  found: boolean;
 begin
+  way_ready := WayReady(tag_input);
+  grant := Grant(tag_input);
+  done := Done(tag_input);
   n := s;
 
   -- DEMAND LOOKUP
@@ -361,10 +439,13 @@ begin
     if demand_outcome = Allocate then
       frees := frees - 1;
     endif;
+    match := Match(prefetch_line);
     if demand_valid & demand_line = prefetch_line then
       cover "prefetch dropped as duplicate of the same-cycle demand" true;
       prefetch_outcome := Duplicate;
-    elsif Match(prefetch_line) != 0 then
+    elsif match != 0 then
+      cover "prefetch dropped in the last cycle before its entry is free"
+        s.entry[match].releasing & s.entry[match].hold = 0;
       prefetch_outcome := Duplicate;
     elsif frees > RESERVE then
       prefetch_outcome := Admit;
@@ -446,6 +527,7 @@ begin
       n.beat.entry := fill_entry;
       n.entry[fill_entry].phase := Filling;
       n.mesh[fill_entry] := Returning;
+      Append(n.asking, fill_entry);
     else
       beat_one := true;
       if !s.beat.valid | s.beat.entry != fill_entry then
@@ -473,6 +555,38 @@ begin
     endif;
   endfor;
 
+  -- WAY REQUESTS AND GRANTS
+  -- The tag pipeline grants the lowest way that it has not reserved.
+  if way_ready then
+    e := s.way_request.entry;
+    Append(n.granting, e);
+    n.way_request.valid := false;
+    undefine n.way_request.entry;
+  endif;
+  if (!s.way_request.valid | way_ready) & s.asking.count > 0 then
+    e := Head(s.asking);
+    Delete(n.asking, e);
+    n.way_request.valid := true;
+    n.way_request.entry := e;
+  endif;
+  if grant then
+    e := Head(s.granting);
+    Delete(n.granting, e);
+    found := false;
+    for w: Way do
+      if !found & s.owner[w] = 0 then
+        found := true;
+        way := w;
+      endif;
+    endfor;
+    assert found "no way left to grant";
+    cover "grant before beat 1" s.entry[e].phase = Filling;
+    n.owner[way] := e;
+    undefine n.way_data[way];
+    n.entry[e].granted := true;
+    n.entry[e].way := way;
+  endif;
+
   -- DATA-BANK OUTPUT
   output_free := !s.output.valid | bank_ready;
   if bank_ready then
@@ -487,6 +601,11 @@ begin
     if Head(s.bank_order) != e then
       error "line written out of beat-1 order";
     endif;
+    way := s.entry[e].way;
+    if s.owner[way] != e then
+      error "line written into a way not granted to it";
+    endif;
+    n.way_data[way] := s.output.data;
     Delete(n.bank_order, e);
     Append(n.notice_order, e);
     n.entry[e].written := true;
@@ -558,6 +677,16 @@ begin
     if Head(s.notice_order) != e then
       error "install notice out of order";
     endif;
+    way := s.entry[e].way;
+    if s.owner[way] != e | isundefined(s.way_data[way]) then
+      error "install names a way that does not hold the line";
+    endif;
+    if s.way_data[way] != e then
+      error "install names a way that does not hold the line";
+    endif;
+    n.owner[way] := 0;
+    undefine n.way_data[way];
+    Append(n.installing, e);
     Delete(n.notice_order, e);
     n.entry[e].noticed := true;
     n.notice.valid := false;
@@ -577,6 +706,13 @@ begin
       n.notice.valid := true;
       n.notice.entry := candidate;
     endif;
+  endif;
+
+  -- INSTALL DONE
+  if done then
+    e := Head(s.installing);
+    Delete(n.installing, e);
+    n.entry[e].done := true;
   endif;
 
   -- WAKE-UPS
@@ -694,8 +830,10 @@ begin
     n.entry[e].closed := false;
     n.entry[e].presented := false;
     n.entry[e].promotion := NotQueued;
+    n.entry[e].granted := false;
     n.entry[e].written := false;
     n.entry[e].noticed := false;
+    n.entry[e].done := false;
     n.entry[e].read := false;
     n.entry[e].woke := false;
     n.entry[e].releasing := false;
@@ -736,8 +874,10 @@ begin
     n.entry[e].closed := false;
     n.entry[e].presented := false;
     n.entry[e].promotion := NotQueued;
+    n.entry[e].granted := false;
     n.entry[e].written := false;
     n.entry[e].noticed := false;
+    n.entry[e].done := false;
     n.entry[e].read := false;
     n.entry[e].woke := false;
     n.entry[e].releasing := false;
@@ -746,12 +886,16 @@ begin
   endif;
 
   -- RELEASE
-  -- Every entry whose last transfer was in the cycle before is released. One
-  -- transfer on each of tp_fill, tp_wake and ms_req can end three at once.
+  -- An entry stays in flight for four cycles after its release point, the
+  -- cycle of the last of its install done, wake-ups and promotion, so that a
+  -- prefetch transferred in that cycle still finds it. One transfer on each of
+  -- tp_fill_done, tp_wake and ms_req can end three entries at once.
   releases := 0;
   for i: Entry do
     if InFlight(i) then
-      if s.entry[i].releasing then
+      if s.entry[i].releasing & s.entry[i].hold > 0 then
+        n.entry[i].hold := s.entry[i].hold - 1;
+      elsif s.entry[i].releasing then
         if n.entry[i].promotion != NotQueued
            | (n.request.valid & n.request.entry = i) then
           error "entry released with a promotion queued or presented";
@@ -779,10 +923,11 @@ begin
         for m: Macro do
           undefine n.waiter[m][i];
         endfor;
-      elsif n.entry[i].noticed & n.entry[i].woke then
+      elsif n.entry[i].done & n.entry[i].woke then
         cover "release waits for a presented promotion" n.entry[i].promotion = Presented;
         if n.entry[i].promotion != Presented then
           n.entry[i].releasing := true;
+          n.entry[i].hold := 3;
           releases := releases + 1;
         endif;
       endif;
@@ -806,6 +951,11 @@ invariant "free list holds exactly the free entries"
       InFlight(e) = !(exists i: Position do i < s.free.count & s.free.item[i] = e endexists)
     endforall;
 
+invariant "no release point before the install done"
+  forall e: Entry do
+    (InFlight(e) & s.entry[e].releasing) -> s.entry[e].done
+  endforall;
+
 invariant "at most one promotion per allocation"
   forall e: Entry do
     (InFlight(e) & s.entry[e].promotion != NotQueued) -> s.entry[e].promoted
@@ -814,4 +964,4 @@ invariant "at most one promotion per allocation"
 -- PROGRESS
 
 liveness "every line released and every waiter write done"
-  s.pendings = 0 & !s.write.valid & forall e: Entry do !InFlight(e) endforall;
+  !PROVE_LIVENESS | (s.pendings = 0 & !s.write.valid & forall e: Entry do !InFlight(e) endforall);

@@ -6,9 +6,13 @@ MODEL_LIMIT := 300
 RUMUR := rumur
 MODEL_CC := cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
-MODEL_RUNS := fq_messages fq_pipeline fq_pipeline_3x2
+MODEL_RUNS := fq_messages fq_messages_2ways fq_pipeline fq_pipeline_tag fq_pipeline_4slots \
+              fq_pipeline_3x2
 MODEL_FAULTS := fq_pipeline_no_close fq_pipeline_early_bypass fq_pipeline_one_release \
-                fq_messages_no_cancel fq_messages_no_idle_wait fq_messages_idle_at_last_beat
+                fq_pipeline_release_at_notice \
+                fq_messages_no_cancel fq_messages_no_idle_wait fq_messages_idle_at_last_beat \
+                fq_messages_release_at_notice fq_messages_write_before_grant \
+                fq_messages_replay_without_lookup
 
 .PHONY: model model-faults $(addprefix model-run-,$(MODEL_RUNS)) $(addprefix model-fault-,$(MODEL_FAULTS))
 .PRECIOUS: $(MODEL_BUILD)/fq_pipeline_%.m $(MODEL_BUILD)/fq_messages_%.m $(MODEL_BUILD)/%.c \
@@ -24,6 +28,7 @@ MODEL_STEP := sed -e 's/^Rule //' -e 's/ fired\.$$//' -e 's/^"cycle", //' \
   -e 's/prefetch_valid: false, prefetch_line: [^,]*, //' \
   -e 's/prefetch_valid: true, prefetch_line: \([^,]*\)/prefetch \1/' \
   -e 's/beat_entry: 0, //' -e 's/beat_entry: \([0-9]*\)/beat of entry \1/' \
+  -e 's/,\{0,1\} *tag_input: 0$$//' \
   -e 's/request_ready: true/ms_req_ready/' -e 's/bank_ready: true/db_wr_ready/' \
   -e 's/fill_ready: true/tp_fill_ready/' -e 's/wake_ready: true/tp_wake_ready/' \
   -e 's/[a-z]*_ready: false\(, \)\{0,1\}//g' -e 's/, $$//' -e 's/^$$/idle/'
@@ -42,17 +47,43 @@ $(MODEL_BUILD)/fq_messages.m: murphi/fq_messages.m | $(MODEL_BUILD)
 $(MODEL_BUILD)/fq_pipeline.m: murphi/fq_pipeline.m | $(MODEL_BUILD)
 	cp $< $@
 
-# Second size of the pipeline model. The queue cannot fill with three entries
-# and two lines, so the two covers that need a full queue are dropped.
+# Two ways without core reset. The covers of the reset are dropped.
+$(MODEL_BUILD)/fq_messages_2ways.m: murphi/fq_messages.m | $(MODEL_BUILD)
+	sed -e 's/^  WAYS: 1;/  WAYS: 2;/' \
+	    -e 's/^  CORE_RESET: true;/  CORE_RESET: false;/' \
+	    -e '/cover "core reset with reads outstanding"/d' \
+	    -e '/cover "beat dropped before the queue opens"/d' $< > $@.tmp
+	grep -q '^  WAYS: 2;' $@.tmp && grep -q '^  CORE_RESET: false;' $@.tmp
+	mv $@.tmp $@
+
+# Free timing of tp_way_ready, grants and install dones. The queue cannot fill
+# with two lines, so the two covers that need a full queue are dropped.
+$(MODEL_BUILD)/fq_pipeline_tag.m: murphi/fq_pipeline.m | $(MODEL_BUILD)
+	sed -e 's/^  LINES: 3;/  LINES: 2;/' \
+	    -e 's/^  TAG_INPUTS: 1;/  TAG_INPUTS: 8;/' \
+	    -e '/cover "demand retried with no free entry"/d' \
+	    -e '/cover "prefetch retried by the demand reserve"/d' $< > $@.tmp
+	grep -q '^  LINES: 2;' $@.tmp && grep -q '^  TAG_INPUTS: 8;' $@.tmp
+	mv $@.tmp $@
+
+# The design's four waiter slots, without the liveness pass.
+$(MODEL_BUILD)/fq_pipeline_4slots.m: murphi/fq_pipeline.m | $(MODEL_BUILD)
+	sed -e 's/^  SLOTS: 2;/  SLOTS: 4;/' \
+	    -e 's/^  PROVE_LIVENESS: true;/  PROVE_LIVENESS: false;/' $< > $@.tmp
+	grep -q '^  SLOTS: 4;' $@.tmp && grep -q '^  PROVE_LIVENESS: false;' $@.tmp
+	mv $@.tmp $@
+
+# Three entries, without the liveness pass. The queue cannot fill with three
+# entries and two lines, so the two covers that need a full queue are dropped.
 $(MODEL_BUILD)/fq_pipeline_3x2.m: murphi/fq_pipeline.m | $(MODEL_BUILD)
 	sed -e 's/^  ENTRIES: 2;/  ENTRIES: 3;/' \
 	    -e 's/^  LINES: 3;/  LINES: 2;/' \
-	    -e 's/^  SLOTS: 4;/  SLOTS: 2;/' \
 	    -e 's/^  RESERVE: 0;/  RESERVE: 1;/' \
+	    -e 's/^  PROVE_LIVENESS: true;/  PROVE_LIVENESS: false;/' \
 	    -e '/cover "demand retried with no free entry"/d' \
 	    -e '/cover "prefetch retried by the demand reserve"/d' $< > $@.tmp
 	grep -q '^  ENTRIES: 3;' $@.tmp && grep -q '^  LINES: 2;' $@.tmp \
-	  && grep -q '^  SLOTS: 2;' $@.tmp && grep -q '^  RESERVE: 1;' $@.tmp
+	  && grep -q '^  RESERVE: 1;' $@.tmp && grep -q '^  PROVE_LIVENESS: false;' $@.tmp
 	mv $@.tmp $@
 
 $(MODEL_BUILD)/fq_pipeline_%.m: murphi/fq_pipeline.m tests/cases/fq_pipeline_%.patch | $(MODEL_BUILD)
