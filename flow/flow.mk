@@ -105,14 +105,21 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp $(FLOW_BUILD)/c
 	$(ORFS_ROUTE) do-5_1_grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
-# Detailed routing with antenna repair, then filler cells.
+# Detailed routing with antenna repair, then filler cells. Detailed routing
+# takes most of the run and gets 12 threads. Its result depends on the
+# thread count, so the count is fixed here.
+ROUTE_THREADS = 12
+
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_route.odb
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# Final reports with extracted parasitics, and the GDS.
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb
-	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# Final reports with extracted parasitics, and the GDS. Instance names are
+# set apart from net names first, so that the netlists can be written.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb flow/final_names.tcl
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc
+	FLOW_DB=$(FLOW_RESULTS)/6_1_fill.odb $(FLOW_OPENROAD) flow/final_names.tcl
+	$(ORFS_ROUTE) do-6_final.sdc do-6_report do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
 # Routing usage by gcell after global routing, with the fill buffer pin edges,
@@ -185,3 +192,63 @@ report-place: $(FLOW_DB)
 	grep -E "^cells|^worst slack|^tns|lookup loop" $(FLOW_BUILD)/place_timing.rpt
 	FLOW_DB=$(FLOW_DB) FLOW_BOXES=$(FLOW_BUILD)/placed.boxes $(FLOW_OPENROAD) flow/layout_boxes.tcl
 	klayout -zz -rd boxes=$(FLOW_BUILD)/placed.boxes -rd image=$(FLOW_BUILD)/placed.png -r flow/layout_image.py
+
+# HAND-OFF VIEWS
+# GDS, LEF and netlist come from one session, and the Liberty, SPEF and SDC
+# of each corner from a session of its own. The kit's extraction rules hold
+# one RC corner, so both SPEF files come from the same model.
+VIEW_DIR       = $(FLOW_BUILD)/views
+FLOW_FAST_LIBS = $(filter-out %FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*))) \
+  $(foreach macro,fakeram7_64x28 fakeram7_64x256 fakeram7_256x32,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+FLOW_LIBS_slow = $(FLOW_SLOW_LIBS)
+FLOW_LIBS_fast = $(FLOW_FAST_LIBS)
+VIEW_INPUTS    = $(FLOW_BUILD)/final.odb flow/views.tcl constraints/func.sdc constraints/common.sdc
+
+.PHONY: views
+views: $(VIEW_DIR)/akermanite_fq.lef $(VIEW_DIR)/akermanite_fq_slow.lib $(VIEW_DIR)/akermanite_fq_fast.lib
+
+$(VIEW_DIR)/akermanite_fq.lef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/akermanite_fq.gds
+	VIEW_CORNER=none VIEW_DIR=$(VIEW_DIR) FLOW_DB=$< $(FLOW_OPENROAD) -threads $(FLOW_THREADS) flow/views.tcl \
+	  > $(VIEW_DIR)/views_none.log 2>&1 || { tail -20 $(VIEW_DIR)/views_none.log; exit 1; }
+	grep -q "^LEF: M7 obstructed outside" $(VIEW_DIR)/views_none.log
+	test -s $(VIEW_DIR)/akermanite_fq.v
+
+$(VIEW_DIR)/akermanite_fq_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) FLOW_DB=$< FLOW_SDC=constraints/func.sdc FLOW_RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	  FLOW_LIBS='$(FLOW_LIBS_$*)' openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/views.tcl \
+	  > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	test -s $(VIEW_DIR)/akermanite_fq_$*.spef && test -s $(VIEW_DIR)/akermanite_fq_$*.sdc
+
+# ROUTED CHECKS
+# SLVT share, the M7 reservation, and clock insertion and skew at each
+# corner, on the final database with its extracted parasitics.
+ROUTED_SDC ?= constraints/func.sdc
+
+.PHONY: check-routed
+check-routed: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/checks
+	@for corner in slow fast; do \
+	  FLOW_CORNER=$$corner FLOW_DB=$< FLOW_SDC=$(ROUTED_SDC) FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    FLOW_LIBS="$$( [ $$corner = slow ] && echo '$(FLOW_SLOW_LIBS)' || echo '$(FLOW_FAST_LIBS)')" \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/check_routed.tcl > $(FLOW_BUILD)/checks/routed_$$corner.log 2>&1 & \
+	done; wait
+	@grep -h -E "^(PASS|FAIL|NOTE) |^ROUTED CHECK" $(FLOW_BUILD)/checks/routed_slow.log $(FLOW_BUILD)/checks/routed_fast.log
+	@[ "$$(grep '^ROUTED CHECK' $(FLOW_BUILD)/checks/routed_slow.log)" = "ROUTED CHECK PASS" ] && \
+	  [ "$$(grep '^ROUTED CHECK' $(FLOW_BUILD)/checks/routed_fast.log)" = "ROUTED CHECK PASS" ]
+
+# The planted faults must each be reported, and the check must fail.
+.PHONY: check-routed-bad
+check-routed-bad: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/checks
+	FLOW_DB=$< BAD_DB=$(FLOW_BUILD)/routed_bad.odb $(FLOW_OPENROAD) tests/cases/routed_bad.tcl
+	! FLOW_CORNER=slow FLOW_DB=$(FLOW_BUILD)/routed_bad.odb FLOW_SDC=tests/cases/routed_bad.sdc \
+	  FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_LIBS='$(FLOW_SLOW_LIBS)' \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_routed.tcl > $(FLOW_BUILD)/checks/routed_bad.log 2>&1
+	grep -E "^(PASS|FAIL|NOTE) |^ROUTED CHECK" $(FLOW_BUILD)/checks/routed_bad.log
+	for item in slvt_share m7_reservation insertion_match; do \
+	  grep -q "^FAIL $$item" $(FLOW_BUILD)/checks/routed_bad.log || { echo "not caught: $$item"; exit 1; }; \
+	done
+	grep -q "^FAIL m7_reservation: .* planted_band_wire" $(FLOW_BUILD)/checks/routed_bad.log
