@@ -51,8 +51,22 @@ from = ["ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous control reset from outside, into the two-flop synchroniser on ctl_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchroniser flops are links of a scan chain and their data inputs are deselected by scan_en"
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the registers answer only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of a response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["ms_req_id[5]", "tp_drsp_entry[5]", "tp_prsp_entry[5]"]
+reason = "entry numbers are 6 bits wide for up to 64 entries, and with 32 entries the top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "register addresses are word aligned, and address bits 1:0 are ignored as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register field lies above bit 25 (ACCURACY.high is bits 25:16)"
