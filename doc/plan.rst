@@ -743,6 +743,17 @@ only where repair needs it, and at most 35% of the cells may be SLVT (our own
 count). A0 aims at no more than 15% SLVT, which leaves B0 most of the
 allowance for Vt swaps.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cb2a37f`` ("Add way requests, install done and
+the release delay to the fill unit"). That commit fixed the cases of the
+second design review, and the first full pass to GDS was built from it. From
+here on an RTL change needs a reason from a report, a review finding or a
+failing test, and it is listed in this section with that reason. None has
+been made since. The testbench, the model and the flow scripts may still
+change.
+
 B0 by timing ECO
 ----------------
 

@@ -19,8 +19,17 @@ run                        stage         WNS (ps)  TNS (ps)  hold  overflow  DRC
 SRAM clock on leaf net     clock tree    +2.8      0         -101  n/r       n/r  n/r        first_route.rst
 SRAM clock via own buffer  clock tree    +2.8      0         +9.2  n/r       n/r  8,542      first_route.rst
 SRAM clock via own buffer  global route  +0.7      0         +9.6  0         n/r  8,571      first_route.rst
+first netlist, stock M2    detail route  n/r       n/r       n/r   0         n/r  n/r        first_full_pass.rst
+frozen RTL                 placement     +11.0     0         n/r   n/r       n/r  8,151      first_full_pass.rst
+frozen RTL                 clock tree    -0.0      -0.0      +9.2  n/r       n/r  9,066      first_full_pass.rst
+frozen RTL, M2 at 50%      global route  -1.3      -2.3      +6.2  0         n/r  9,093      first_full_pass.rst
+frozen RTL                 sign-off      -4.3      -13.4     -10.8 n/r       1    9,093      first_full_pass.rst
 =========================  ============  ========  ========  ====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
 "n/r" is not reached or not recorded in that run. Hold is in ps. The run with the
-SRAM clocks on a leaf net was stopped during hold repair.
+SRAM clocks on a leaf net was stopped during hold repair. The first detailed
+route, of the netlist before the second review, was stopped in its second
+pass with 20,478 violations left by the first. The sign-off row is the
+command's own timing with extracted parasitics and 5% OCV, and its DRC count
+is the detailed router's (one M4 spacing violation between the fill buffers).

@@ -3,11 +3,23 @@ set block [ord::get_db_block]
 set out $::env(SCAN_OUT)
 
 # NETLIST
-write_verilog $out/akermanite_fq.v
+# Fill, tap and decap cells have no function, so a routed database is
+# written without them.
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $out/akermanite_fq.v
 
 # MASTERS
 set masters {}
-foreach inst [$block getInsts] { dict set masters [[$inst getMaster] getName] 1 }
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $physical $name]} { dict set masters $name 1 }
+}
 set file [open $out/masters.txt w]
 puts $file [join [lsort [dict keys $masters]] \n]
 close $file

@@ -8,35 +8,41 @@ steps each of 16 prefetcher sources among five aggressiveness levels. It is
 implemented flat in ASAP7 as the level `akermanite_fq`, with 32 fill queue
 entries and ten SRAM macros.
 
-<img src="runs/first_placement.png" width="260" alt="placed akermanite_fq">
+<img src="runs/first_full_pass.png" width="260" alt="routed akermanite_fq, M2 to M7">
 
-The block is **not signed off**. The design has been taken through clock
-trees and global routing. Detailed routing, GDS and the full `signoff` run are
-the next work.
+The block is **not signed off**. It is routed to GDS at full size from the
+frozen RTL (commit `cb2a37f`, see "RTL freeze" in `doc/plan.rst`), and the
+full `signoff` run ends SIGNOFF OPEN: every failing item is listed in
+`signoff/pending` with its figure. The misses are a few picoseconds of setup
+and hold, slew at 124 pins, missing input buffers on 12 scan inputs, and one
+spacing violation between the two fill buffers
+(`runs/first_full_pass.rst`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, A0 | 1.156 ns at SS 0.63 V 100 C | WNS +12.0 ps, TNS 0 after placement, ideal clocks, setup repaired only at the floorplan (estimate) | runs/first_placement.rst |
-| core clock, A0, routed globally | 1.156 ns, hold at FF | setup +0.7 ps, hold +9.6 ps, no overflow after global routing (estimate) | runs/first_route.rst |
-| core clock, B0 | 1.111 ns by timing ECO | lookup loop +34.5 ps after placement, about -37 ps after global routing (estimate) | runs/first_route.rst |
-| clock trees | ctl_clk insertion matched to clk | 338.5 and 333.2 ps at SS after global routing | runs/first_route.rst |
-| control clock | half the core clock, synchronous | constrained; `signoff --early` sdc and constrained pass | runs/first_placement.rst |
-| scan shift | 100 MHz, 16 chains | 8,587 scan flops in 16 chains; shift timing not yet judged | runs/first_placement.rst |
-| outline | 1.3 to 1 at 52% | 136.08 x 177.12 um, 52.4% after detailed placement | runs/first_placement.rst |
-| pins | tp_ and db_ west, ms_ east, control south | floorplan check passes | runs/first_placement.rst |
-| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width | runs/first_placement.rst |
-| SLVT share | at most 35% of cells | 8.9% of the cells after global routing | runs/first_route.rst |
-| cells | about 50,000 | 52,965 synthesized | runs/first_placement.rst |
+| core clock, A0 | 1.156 ns at SS 0.63 V 100 C, 5% OCV | setup WNS -4.3 ps, TNS -13.4 ps on 5 endpoints (sign-off, func, SS) | runs/first_full_pass.rst |
+| hold | 8 ps uncertainty, met at FF | -10.8 ps on 17 endpoints (sign-off, func and shift, FF) | runs/first_full_pass.rst |
+| core clock, B0 | 1.111 ns by timing ECO | lookup loop +47.6 ps after placement; not timed after routing | runs/first_full_pass.rst |
+| control clock | half the core clock, synchronous | timed with clk as related clocks; no miss on ctl_clk paths | runs/first_full_pass.rst |
+| clock trees | ctl_clk insertion matched to clk | means 24.7 ps apart at SS, 11.4 ps at FF (own check) | runs/first_full_pass.rst |
+| scan shift | 100 MHz, full scan, 16 chains | 8,898 scan flops; shift simulation passes through all chains of the routed netlist | runs/first_full_pass.rst |
+| outline | 1.3 to 1 at 52% | 139.10 x 181.44 um core, 52.0% after placement, 55.3% routed | runs/first_full_pass.rst |
+| pins | tp_ and db_ west, ms_ east, control south | floorplan check passes | runs/first_full_pass.rst |
+| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band (own check) | runs/first_full_pass.rst |
+| SLVT share | at most 35% of cells | 7.8% (own check) | runs/first_full_pass.rst |
+| static IR drop | 3% per rail | 2.76% VDD, 2.55% VSS (estimate: SRAM power from the specification's figures) | runs/first_full_pass.rst |
+| DRC and LVS | no error beyond a stock block's | deck clean on the 57 windows it ran; the router reports 1 M4 spacing violation; LVS passes | runs/first_full_pass.rst |
+| cells | about 50,000 | 57,278 synthesized with scan flops, 67,279 routed | runs/first_full_pass.rst |
 | demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | bench, test=workload |
 | prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | bench, test=workload |
 | fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | bench, test=workload |
-| static IR drop | 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not run beyond `--only lock,design,bench,coverage,mutants` and `--early` | |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN | runs/first_full_pass.rst |
 
-Figures marked estimate rest on placement parasitics and on the SRAMs'
-typical-only timing models with a 10% derate.
+Timing through the SRAMs rests on their typical-only Liberty with a 10%
+derate, so those figures are estimates. The figures come from one flow run
+of the RTL of commit `cb2a37f` with the flow scripts of commit `ec7938e`.
 
 ## Using the repository
 
@@ -53,7 +59,11 @@ minutes on 8 cores.
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route` | flow stages, each saving a database under `build/flow/` |
-| `make route`, `make final` | detailed routing, fill and GDS (written, not yet run) |
+| `make route`, `make final` | detailed routing, antenna repair and fill, then extraction, reports and GDS |
+| `make views` | hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner |
+| `make check-routed`, `make check-routed-bad` | SLVT share, empty M7 bands and clock insertion on the final database, and the same against planted faults |
+| `make report-place`, `make report-congestion`, `make report-routed` | pictures of the placement, the global-route congestion and the routed layout |
+| `make signoff` | from a clean checkout: the flow to GDS, the views, `signoff run` in full and our own checks (several hours) |
 | `make model` | the two Murphi protocol models and their planted faults |
 | `make bench-faults` | the testbench against fourteen planted port faults |
 | `make check-floorplan-bad`, `make check-flow-bad` | the floorplan and flow checks against spoiled layouts |
