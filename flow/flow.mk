@@ -252,3 +252,33 @@ check-routed-bad: $(FLOW_BUILD)/final.odb
 	  grep -q "^FAIL $$item" $(FLOW_BUILD)/checks/routed_bad.log || { echo "not caught: $$item"; exit 1; }; \
 	done
 	grep -q "^FAIL m7_reservation: .* planted_band_wire" $(FLOW_BUILD)/checks/routed_bad.log
+
+# A picture of the routed layout, M2 to M7, from the final GDS.
+.PHONY: report-routed
+report-routed: $(FLOW_BUILD)/final.odb
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd image=$(FLOW_BUILD)/routed.png -r flow/gds_image.py
+
+# TIMING ECO
+# A round of slew, setup and hold repair on the final database. Its result is
+# the ORFS variant eco, on which the stock final steps run as for the base.
+# The first run repaired timing but did not get through detailed routing
+# (runs/first_eco_attempt.rst), so make signoff does not use it yet.
+ECO_THREADS      = 8
+ECO_RESULTS      = $(FLOW_BUILD)/results/asap7/akermanite_fq/eco
+ORFS_ECO         = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
+FLOW_ECO_INPUTS  = flow/eco.tcl flow/final_names.tcl
+
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/global_route.stamp flow-inputs
+	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(FLOW_BUILD)/global_route.stamp)
+
+.PHONY: eco
+eco: $(FLOW_BUILD)/eco.odb
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/final.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/final.odb RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	FLOW_DB=$(ECO_RESULTS)/6_1_fill.odb $(FLOW_OPENROAD) flow/final_names.tcl
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $@
+	grep -E "^ECO " $(FLOW_BUILD)/logs/asap7/akermanite_fq/eco/6_0_eco.log

@@ -29,16 +29,16 @@ again in a copy, ``build/flow_d``, after the first sign-off run failed to
 read the netlist (see below). Sign-off ran as
 ``signoff run signoff/akermanite_fq.toml -D flow=build/flow_d -j 8 --record``.
 
-==================  =========  =====================================
-stage               time       notes
-==================  =========  =====================================
-synthesis to place  13 min     57,278 cells, 8,898 scan flops
-clock tree          29 min     of which 15 min timing repair
-global route        22 min     of which 10 min pin access
-detailed route      1 h 55 min 17 iterations, 18,052 violations after the first
-final and GDS       9 min      names, extraction, reports, GDS
-sign-off            37 min     at 8 parallel checks
-==================  =========  =====================================
+==================  ==========  =====================================================
+stage               time        notes
+==================  ==========  =====================================================
+synthesis to place  13 min      57,278 cells, 8,898 scan flops
+clock tree          29 min      of which 15 min timing repair
+global route        22 min      of which 10 min pin access
+detailed route      1 h 55 min  61 passes, 18,052 violations after the first
+final and GDS       9 min       names, extraction, reports, GDS
+sign-off            37 min      8 checks in parallel
+==================  ==========  =====================================================
 
 Figures by stage
 ----------------
@@ -86,8 +86,8 @@ global routing, against 14 to 28% on M4 to M6, so ``flow/global_route.tcl``
 now offers the global router 50% of M2, 65% of M3 and 80% of M4 to M7. On
 the frozen netlist this gave no overflow, M2 at 47% of the reduced capacity
 and M4 at 33%, and the first pass of the detailed router left 18,052
-violations. Passes 2 to 4 took them to 2,286, 1,428 and 37, and pass 17
-ended with one::
+violations. Passes 2 to 4 took them to 2,286, 1,428 and 37, pass 7 reached
+one, and the remaining 54 passes could not remove it::
 
   violation type: Metal Spacing
     srcs: inst:u_fill.u_line_low.u_macro net:u_fill.high_data\[0\]

@@ -9,22 +9,23 @@ hold is at the fast corner, and parasitics come from placement after the
 tree and from the global routes after global routing. DRC is not measured
 before detailed routing.
 
-=========================  ============  ========  ========  ====  ========  ===  =========  ===========================
-run                        stage         WNS (ps)  TNS (ps)  hold  overflow  DRC  area um2   record
-=========================  ============  ========  ========  ====  ========  ===  =========  ===========================
-48 entries                 placement     -90.4     -940.3    n/r   n/r       n/r  9,029      first_placement.rst
-40 entries                 placement     +11.4     0         n/r   n/r       n/r  n/r        first_placement.rst
-36 entries                 placement     +24.7     0         n/r   n/r       n/r  n/r        first_placement.rst
-32 entries                 placement     +12.0     0         n/r   n/r       n/r  7,616      first_placement.rst
-SRAM clock on leaf net     clock tree    +2.8      0         -101  n/r       n/r  n/r        first_route.rst
-SRAM clock via own buffer  clock tree    +2.8      0         +9.2  n/r       n/r  8,542      first_route.rst
-SRAM clock via own buffer  global route  +0.7      0         +9.6  0         n/r  8,571      first_route.rst
-first netlist, stock M2    detail route  n/r       n/r       n/r   0         n/r  n/r        first_full_pass.rst
-frozen RTL                 placement     +11.0     0         n/r   n/r       n/r  8,151      first_full_pass.rst
-frozen RTL                 clock tree    -0.0      -0.0      +9.2  n/r       n/r  9,066      first_full_pass.rst
-frozen RTL, M2 at 50%      global route  -1.3      -2.3      +6.2  0         n/r  9,093      first_full_pass.rst
-frozen RTL                 sign-off      -4.3      -13.4     -10.8 n/r       1    9,093      first_full_pass.rst
-=========================  ============  ========  ========  ====  ========  ===  =========  ===========================
+=========================  ============  ========  ========  =====  ========  ===  =========  ===========================
+run                        stage         WNS (ps)  TNS (ps)  hold   overflow  DRC  area um2   record
+=========================  ============  ========  ========  =====  ========  ===  =========  ===========================
+48 entries                 placement     -90.4     -940.3    n/r    n/r       n/r  9,029      first_placement.rst
+40 entries                 placement     +11.4     0         n/r    n/r       n/r  n/r        first_placement.rst
+36 entries                 placement     +24.7     0         n/r    n/r       n/r  n/r        first_placement.rst
+32 entries                 placement     +12.0     0         n/r    n/r       n/r  7,616      first_placement.rst
+SRAM clock on leaf net     clock tree    +2.8      0         -101   n/r       n/r  n/r        first_route.rst
+SRAM clock via own buffer  clock tree    +2.8      0         +9.2   n/r       n/r  8,542      first_route.rst
+SRAM clock via own buffer  global route  +0.7      0         +9.6   0         n/r  8,571      first_route.rst
+first netlist, stock M2    detail route  n/r       n/r       n/r    0         n/r  n/r        first_full_pass.rst
+frozen RTL                 placement     +11.0     0         n/r    n/r       n/r  8,151      first_full_pass.rst
+frozen RTL                 clock tree    -0.0      -0.0      +9.2   n/r       n/r  9,066      first_full_pass.rst
+frozen RTL, M2 at 50%      global route  -1.3      -2.3      +6.2   0         n/r  9,093      first_full_pass.rst
+frozen RTL                 sign-off      -4.3      -13.4     -10.8  n/r       1    9,093      first_full_pass.rst
+first ECO, hold 15 ps      ECO route     n/r       n/r       n/r    n/r       n/r  n/r        first_eco_attempt.rst
+=========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
 "n/r" is not reached or not recorded in that run. Hold is in ps. The run with the

@@ -4,14 +4,17 @@ design = "design.json"
 # ctl_clk is divided from the same source as clk, with every rising edge on one of clk
 related_clocks = [["clk", "ctl_clk"]]
 
-# The flow's work folder, so that a run in another folder can be judged with -D flow=...
+# The flow's work folder and ORFS variant, so that a run in another folder or
+# the ECO result can be judged with -D flow=... -D variant=eco. Synthesis is
+# shared by every variant.
 [vars]
 flow = "build/flow"
+variant = "base"
 
 [files]
 synth = "$flow/results/asap7/akermanite_fq/base/1_2_yosys.v"
-odb = "$flow/results/asap7/akermanite_fq/base/6_final.odb"
-gds = "$flow/results/asap7/akermanite_fq/base/6_final.gds"
+odb = "$flow/results/asap7/akermanite_fq/$variant/6_final.odb"
+gds = "$flow/results/asap7/akermanite_fq/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x28"

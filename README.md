@@ -63,6 +63,7 @@ minutes on 8 cores.
 | `make views` | hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner |
 | `make check-routed`, `make check-routed-bad` | SLVT share, empty M7 bands and clock insertion on the final database, and the same against planted faults |
 | `make report-place`, `make report-congestion`, `make report-routed` | pictures of the placement, the global-route congestion and the routed layout |
+| `make eco` | a timing ECO round on the final database; its first run stopped in detailed routing (`runs/first_eco_attempt.rst`) |
 | `make signoff` | from a clean checkout: the flow to GDS, the views, `signoff run` in full and our own checks (several hours) |
 | `make model` | the two Murphi protocol models and their planted faults |
 | `make bench-faults` | the testbench against fourteen planted port faults |
