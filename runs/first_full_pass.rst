@@ -118,8 +118,8 @@ a change to it would rebuild the clock tree.
 Sign-off
 --------
 
-The run ended SIGNOFF FAIL with 23 checks passed and five failed. Two of
-those were configuration, fixed in ``signoff/akermanite_fq.toml`` and run
+The first run ended SIGNOFF FAIL with 23 checks passed and five failed. Two
+of those were configuration, fixed in ``signoff/akermanite_fq.toml`` and run
 again with ``--only structure,crossings`` on the same database, where both
 passed:
 
@@ -154,6 +154,16 @@ clocks, port budgets, exceptions and the goals. Power on the workload is
 56.8 mW. The DRC deck ran on 57 of the die's 285 windows, which the command
 chooses, and found no marker outside the 15 rules that stock blocks also
 break. The figures are recorded in ``runs/signoff.csv``.
+
+With those fixes and ``signoff/pending`` in place, the whole command ran
+again on the same database (44 minutes, ``build/signoff/full_d2``)::
+
+  OPEN  electrical   6 of 13 items passed
+  OPEN  slack        33 of 36 items passed
+  OPEN  routing      5 of 6 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF OPEN akermanite_fq (not signed off): 26 passed; open: routing, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults
 
 The four mutants that survive are a fill buffer enable held at 1 (power
 only), a waiter write let through while its macro is read (the word it
