@@ -818,7 +818,7 @@ package fq_bench_pkg;
       axi_read_nb(A_AVERAGE + 12'h0f4);
     endtask
 
-    // AXI HELPERS
+    // AXI ACCESS TASKS
     task axi_write(logic [11:0] a, logic [31:0] d, logic [3:0] strb = 4'hf, int w_delay = 0);
       axi_op_t op;
       int mine;
