@@ -20,14 +20,19 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
 
-# Width in whole sites that also fall on the M5 pitch, height in rows on the M4 pitch.
-set width [expr {0.432 * round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / 0.432)}]
-set height [expr {2.16 * round($width * $::env(FLOORPLAN_ASPECT) / 2.16)}]
-puts [format "Core: cells %.0f um2 with scan, macros %.0f um2, core %.0f um2, %.3f x %.3f um" \
-  $cell_area $macro_area $core_area $width $height]
-
-# The margin keeps the rails inside the die and is a whole number of rows
-# and of M4 tracks, so macros flush with the core stay on the M4 tracks.
-set margin 2.16
-set ::env(CORE_AREA) "$margin $margin [expr {$margin + $width}] [expr {$margin + $height}]"
-set ::env(DIE_AREA) "0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]"
+# OUTLINE
+# The outline was fixed at RTL freeze by the first full pass, where the
+# frozen RTL's cells with scan flops and the macros filled 52% of it, 1.30
+# tall to 1 wide. The width is whole sites on the M5 pitch and the height
+# whole rows on the M4 pitch. A change of synthesis or scan settings now
+# moves only the utilization, which is printed.
+# The core keeps 2.16 um to the die edge on each side, a whole number of
+# rows and of M4 tracks, so the rails stay inside the die and macros flush
+# with the core stay on the M4 tracks.
+set ::env(DIE_AREA) "0 0 143.424 185.76"
+set ::env(CORE_AREA) "2.16 2.16 141.264 183.6"
+set width 139.104
+set height 181.44
+puts [format "Core: cells %.0f um2 with scan, macros %.0f um2, %.3f x %.3f um, %.1f%% utilization (%.0f um2 at %s%%)" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] \
+  $core_area $::env(FLOORPLAN_UTILIZATION)]
