@@ -458,6 +458,17 @@ notices and wake-ups follow in the same order on each link. With
 request transfer, and beats arriving back to back, the block writes one line
 every two cycles.
 
+Between the two links the order of different lines is free, with one
+exception. A line without waiters (allocated by a prefetch that no demand
+merged into, so ``tp_fill_low_pri`` = 1) never waits for a wake-up. Its
+notice is presented no later than the second cycle after the later of its
+``db_wr`` transfer and the transfer of the notice before it, if any. A line
+with waiters may hold its notice and its wake-ups behind the wake-ups of
+earlier lines, and its wake-ups behind the notice of the line before it.
+The tag pipeline must therefore take each link without waiting for a
+transfer on the other, because holding ``tp_wake_ready`` until a notice
+transfers, or ``tp_fill_ready`` until a wake-up transfers, can stop both.
+
 Only a legal beat 0 makes a way request. Beats dropped as errors, or before
 the core opens after a reset, make none. A grant or an install done that
 arrives while no request or notice is waiting for one is ignored. Around a
@@ -712,6 +723,9 @@ Where requests meet
      - ignored
    * - two allocations in one cycle
      - the demand and the prefetch get different entries
+   * - notice of one line and wake-ups of another
+     - free, except that a line without waiters waits for no wake-up (see
+       fills and completion)
    * - waiter write against a completion read of one waiter macro, also
        in bursts of consecutive cycles
      - not visible at the ports; the wake-ups carry every waiter that merged

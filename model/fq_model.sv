@@ -112,7 +112,8 @@ package fq_model_pkg;
   localparam int CV_RESET_MSG_MOVED     = 81;
   localparam int CV_WAY_AT_RESET        = 82;
   localparam int CV_DONE_AT_RESET       = 83;
-  localparam int CV_TABLE               = 84;
+  localparam int CV_NOTICE_PAST_WAKE    = 84;
+  localparam int CV_TABLE               = 85;
   localparam int CV_COUNT               = CV_TABLE + 12;
 
   function automatic string cover_name(int i);
@@ -200,7 +201,8 @@ package fq_model_pkg;
       "sixteen level messages after a control reset",
       "level change carried by a pending reset message",
       "core reset with a way request or grant in flight",
-      "core reset with an install done owed"
+      "core reset with an install done owed",
+      "notice of a line without waiters while a wake-up of an earlier line waits"
     };
     string rows[3] = '{"high", "medium", "low"};
     string cols[4] = '{"late, not polluting", "late, polluting", "not late, not polluting", "not late, polluting"};
@@ -336,6 +338,9 @@ package fq_model_pkg;
     int           fig_demand = 0;
     int           fig_prefetch = 0;
     int           fig_lines = 0;
+
+    // LAST NOTICE TRANSFER
+    int           last_notice_xfer = PAST;
 
     // CORE RESET
     bit           prev_rst_n = 1;
@@ -755,6 +760,7 @@ package fq_model_pkg;
         if (comp[i].fill_xfer != NEVER && comp[i].done_at == NEVER) mark(CV_DONE_AT_RESET);
       for (int e = 0; e < ENTRIES; e++) ent[e] = null;
       comp.delete();
+      last_notice_xfer = PAST;
       wq.delete();
       msg_line = null;
       b0_held = 0;
@@ -1317,7 +1323,10 @@ package fq_model_pkg;
       fq_line l = null;
       if (p.tp_fill_valid === 1'b1 && p.tp_fill_ready !== 1'b1 && p.cycle == c - 1)
         check(s.tp_fill_valid === 1'b1, c, "tp_fill", "notice withdrawn before its transfer");
-      if (s.tp_fill_valid !== 1'b1) return;
+      if (s.tp_fill_valid !== 1'b1) begin
+        notice_due(c);
+        return;
+      end
       if (p.tp_fill_valid === 1'b1 && p.tp_fill_ready !== 1'b1 && p.cycle == c - 1) begin
         check(s.tp_fill_addr === p.tp_fill_addr && s.tp_fill_src === p.tp_fill_src && s.tp_fill_low_pri === p.tp_fill_low_pri &&
               s.tp_fill_way === p.tp_fill_way, c, "tp_fill", "payload changed before the transfer");
@@ -1332,6 +1341,7 @@ package fq_model_pkg;
                                        (l == null) ? "" : $sformatf(" (next line %h, db_wr transfer %0d)", l.addr, l.db_xfer)));
         end else begin
           l.fill_pres = c;
+          if (l.waiters.size() == 0 && s.tp_wake_valid === 1'b1) mark(CV_NOTICE_PAST_WAKE);
           check(s.tp_fill_addr === l.addr, c, "tp_fill", $sformatf("address %h, expected %h", s.tp_fill_addr, l.addr));
           check(s.tp_fill_src === l.src[3:0], c, "tp_fill", $sformatf("source %0d for %h, expected %0d", s.tp_fill_src, l.addr, l.src));
           check(s.tp_fill_low_pri === l.low_pri, c, "tp_fill", $sformatf("low_pri %b for %h, expected %b", s.tp_fill_low_pri, l.addr, l.low_pri));
@@ -1342,11 +1352,29 @@ package fq_model_pkg;
         foreach (comp[i])
           if (comp[i].fill_pres != NEVER && comp[i].fill_xfer == NEVER) begin
             comp[i].fill_xfer = c;
+            last_notice_xfer = c;
             break;
           end
       end else begin
         mark(CV_NOTICE_STALL);
       end
+    endfunction
+
+    // A line without waiters waits for no wake-up. With no notice on the link, its notice is due by the second cycle
+    // after the later of its db_wr transfer and the transfer of the notice before it.
+    function void notice_due(int c);
+      fq_line l = null;
+      int due;
+      foreach (comp[i])
+        if (comp[i].fill_pres == NEVER) begin
+          l = comp[i];
+          break;
+        end
+      if (l == null) return;
+      if (l.waiters.size() > 0 || l.db_xfer == NEVER) return;
+      due = ((l.db_xfer > last_notice_xfer) ? l.db_xfer : last_notice_xfer) + 2;
+      check(c < due, c, "tp_fill", $sformatf("no notice for %h, a line without waiters, by cycle %0d (db_wr transfer %0d, last notice transfer %0d)",
+                                             l.addr, due, l.db_xfer, last_notice_xfer));
     endfunction
 
     // WAKE-UPS

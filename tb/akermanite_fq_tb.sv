@@ -1068,7 +1068,7 @@ package fq_bench_pkg;
     // the demand and the prefetch looked up in h + 5 both allocate only if every line was released in h. Variant 0
     // ends line A (lines[0]) by its wake-up and B (lines[1]) by its install done, variant 1 ends A by a promotion held
     // on ms_req instead, and variant 2 adds C (lines[2]), ended by its wake-up. B comes last, so that the dones of the
-    // others are not queued behind its own.
+    // others are not queued behind its own, and B has no waiters, so that its notice passes the held wake-ups.
     task release_together(int variant);
       int n = (variant == 2) ? 3 : 2;
       logic [45:0] lines[3];
@@ -1336,7 +1336,8 @@ package fq_bench_pkg;
                 CV_MERGE_AT_BEAT1, CV_RETRY_CLOSED, CV_RETRY_AT_RELEASE, CV_ALLOC_AFTER_RELEASE, CV_TWO_ALLOCS,
                 CV_PROMO_NOT_QUEUED, CV_DB_STALL, CV_NOTICE_STALL, CV_WAKE_STALL, CV_MERGE_AT_BEAT1_LOW,
                 CV_RETRY_AFTER_BEAT1_LOW, CV_RELEASE_TWO, CV_RELEASE_THREE, CV_PROMO_HOLDS_RELEASE,
-                CV_INTERVAL_AT_ONCE, CV_DMD_AT_DONE, CV_PF_AT_DONE, CV_RETRY_AT_H4, CV_DUP_AT_H4, CV_PF_LOOKUP_LATE});
+                CV_INTERVAL_AT_ONCE, CV_DMD_AT_DONE, CV_PF_AT_DONE, CV_RETRY_AT_H4, CV_DUP_AT_H4, CV_PF_LOOKUP_LATE,
+                CV_NOTICE_PAST_WAKE});
     endtask
 
     // First every entry is allocated while ms_req_ready is low, and each id gets a beat 0 before its read is sent, the
@@ -1914,6 +1915,8 @@ package fq_bench_pkg;
       drain(600);
       reset_mid_line();
       drain(400);
+      release_into_reset();
+      drain(400);
       require('{CV_FILL_BEFORE_OPEN, CV_OPEN_FIRST_DEMAND, CV_OPEN_FIRST_PREFETCH, CV_FIRST_EVICT, CV_FIRST_USE,
                 CV_THR_OVER_CORE_RESET, CV_RESET_MID_LINE, CV_BEAT1_BEFORE_OPEN, CV_WAY_AT_RESET, CV_DONE_AT_RESET,
                 CV_GRANT_IGNORED, CV_DONE_IGNORED});
@@ -1968,6 +1971,48 @@ package fq_bench_pkg;
       grant_hold.delete(a);
       done_hold.delete(a);
       axi_read(A_FILL_ERRORS, d);
+    endtask
+
+    // The last wake-up of line X, whose install done is already in, is taken in the cycle after rst_n falls. The block
+    // enters its reset only two cycles after the input, so that wake-up still releases X, and the release must not
+    // come out of the reset. Prefetches with their fills held then stop at RESERVE free entries, as after any reset.
+    task release_into_reset();
+      logic [45:0] x = fresh();
+      fq_line line;
+      int t0 = cycle;
+      int r;
+      ms_lat_min = 10;
+      ms_lat_max = 10;
+      pat_wake = '{100, cycle, NEVER};
+      dmd_at(x, cycle + 1);
+      while (model.entry_of(x) < 0 && cycle < t0 + 20) @(tick);
+      if (model.entry_of(x) >= 0) line = model.ent[model.entry_of(x)];
+      while (!(line != null && line.done_at != NEVER && cur.tp_wake_valid === 1'b1 && cur.tp_wake_addr === x) &&
+             cycle < t0 + 100) @(tick);
+      bench_check(line != null && line.done_at != NEVER && cur.tp_wake_valid === 1'b1,
+                  "wake-up of X not waiting with its install done in before the core reset");
+      r = cycle + 1;
+      rst_n_next = 0;
+      pat_wake = '{100, cycle, r + 1};
+      wait_until(r + 1);
+      if (cur.tp_wake_valid === 1'b1 && cur.tp_wake_ready === 1'b1) $display("NOTE wake-up of X taken in the cycle after rst_n fell");
+      else $display("NOTE wake-up of X not taken in the cycle after rst_n fell");
+      wait_cycles(20);
+      traffic_off();
+      clear_offers(1);
+      rst_n_next = 1;
+      while (!model.core_open && cycle < r + 100) @(tick);
+      bench_check(model.core_open, "core did not open after the reset behind a wake-up");
+
+      ms_hold_all = 1;
+      ms_budget = 0;
+      for (int i = 0; i < ENTRIES + 8; i++) pf_at(fresh(), 3, 0);
+      wait_offers(150);
+      wait_cycles(6);
+      bench_check(model.free_count(cycle) == model.res_cur,
+                  $sformatf("%0d entries free after the prefetches behind the reset, expected RESERVE (%0d)",
+                            model.free_count(cycle), model.res_cur));
+      ms_hold_all = 0;
     endtask
 
     // Source 3 is stepped up to level 4 and the control domain alone is reset, which leaves a level message pending

@@ -97,14 +97,23 @@ module akermanite_fq #(
   logic [1:0]   drsp_outcome_i;
   logic [5:0]   drsp_entry_i;
   logic         prsp_valid_i;
+  logic         wake_valid_i;
+  logic         wake_ready_i;
   logic [27:0]  wake_req_i;
+  logic [45:0]  wake_addr_i;
   logic         evict_ready_i;
   logic         ms_req_valid_i;
   logic         ms_req_prefetch_i;
+  logic         db_valid_i;
+  logic         db_ready_i;
+  logic [45:0]  db_addr_i;
   logic         db_low_pri_i;
   logic [511:0] db_data_i;
   logic [3:0]   fill_src_i;
   logic         fill_valid_i;
+  logic         fill_ready_i;
+  logic         fill_shown = 1'b0;    // notice presented and not yet taken
+  logic         fill_held;
   logic [3:0]   fill_way_i;
   logic [45:0]  way_addr_i;
   logic [3:0]   db_way_i;
@@ -115,6 +124,18 @@ module akermanite_fq #(
   logic [31:0]  rdata_i;
   logic [1:0]   bresp_i;
 
+  // Faults 22 and 23 take a line write or a wake-up from the block at once and show it at the port four cycles later.
+  logic         db_kept = 1'b0;
+  int           db_age;
+  logic [45:0]  db_kept_addr;
+  logic [511:0] db_kept_data;
+  logic         db_kept_low_pri;
+  logic [3:0]   db_kept_way;
+  logic         wake_kept = 1'b0;
+  int           wake_age;
+  logic [27:0]  wake_kept_req;
+  logic [45:0]  wake_kept_addr;
+
   initial if (!$value$plusargs("fault=%d", fault)) fault = 0;
 
   akermanite_fq_core #(.ENTRIES(ENTRIES)) core (
@@ -122,14 +143,21 @@ module akermanite_fq #(
     .tp_drsp_outcome(drsp_outcome_i),
     .tp_drsp_entry(drsp_entry_i),
     .tp_prsp_valid(prsp_valid_i),
+    .tp_wake_valid(wake_valid_i),
+    .tp_wake_ready(wake_ready_i),
     .tp_wake_req(wake_req_i),
+    .tp_wake_addr(wake_addr_i),
     .tp_evict_ready(evict_ready_i),
     .ms_req_valid(ms_req_valid_i),
     .ms_req_prefetch(ms_req_prefetch_i),
+    .db_wr_valid(db_valid_i),
+    .db_wr_ready(db_ready_i),
+    .db_wr_addr(db_addr_i),
     .db_wr_low_pri(db_low_pri_i),
     .db_wr_data(db_data_i),
     .tp_fill_src(fill_src_i),
     .tp_fill_valid(fill_valid_i),
+    .tp_fill_ready(fill_ready_i),
     .tp_fill_way(fill_way_i),
     .tp_way_addr(way_addr_i),
     .db_wr_way(db_way_i),
@@ -142,7 +170,7 @@ module akermanite_fq #(
   );
 
   // EVENT COUNTS
-  // Each fault acts once, at a fixed count of its event. Faults 6 and 12 stay on.
+  // Each fault acts once, at a fixed count of its event. Faults 6, 12 and 20 to 23 stay on.
   always @(posedge clk) begin
     case (fault)
       1, 10, 15: if (db_wr_valid && db_wr_ready) seen <= seen + 1;
@@ -167,6 +195,49 @@ module akermanite_fq #(
 
   always @(posedge clk) db_done <= db_wr_valid && db_wr_ready;
   always @(posedge clk) fill_xfer_d <= tp_fill_valid && tp_fill_ready;
+  always @(posedge clk) fill_shown <= tp_fill_valid && !tp_fill_ready;
+
+  // LINE WRITES AND WAKE-UPS KEPT BACK
+  // Under fault 22 the notice also waits for the kept write, so that the wake-ups of the line come before its
+  // db_wr transfer. Under fault 23 the block releases an entry on a wake-up that the port has not transferred yet.
+  always @(posedge clk) begin
+    if (!rst_n || fault != 22) db_kept <= 1'b0;
+    else if (db_kept && db_wr_valid && db_wr_ready) db_kept <= 1'b0;
+    else if (!db_kept && db_valid_i) begin
+      db_kept <= 1'b1;
+      db_age <= 0;
+      db_kept_addr <= db_addr_i;
+      db_kept_data <= db_data_i;
+      db_kept_low_pri <= db_low_pri_i;
+      db_kept_way <= db_way_i;
+    end else if (db_kept) db_age <= db_age + 1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || fault != 23) wake_kept <= 1'b0;
+    else if (wake_kept && tp_wake_valid && tp_wake_ready) wake_kept <= 1'b0;
+    else if (!wake_kept && wake_valid_i) begin
+      wake_kept <= 1'b1;
+      wake_age <= 0;
+      wake_kept_req <= wake_req_i;
+      wake_kept_addr <= wake_addr_i;
+    end else if (wake_kept) wake_age <= wake_age + 1;
+  end
+
+  assign db_ready_i = (fault == 22) ? !db_kept : db_wr_ready;
+  assign db_wr_valid = (fault == 22) ? db_kept && db_age >= 4 : db_valid_i;
+  assign db_wr_addr = (fault == 22) ? db_kept_addr : db_addr_i;
+  assign wake_ready_i = (fault == 23) ? !wake_kept : tp_wake_ready;
+  assign tp_wake_valid = (fault == 23) ? wake_kept && wake_age >= 4 : wake_valid_i;
+  assign tp_wake_addr = (fault == 23) ? wake_kept_addr : wake_addr_i;
+
+  // NOTICES HELD BACK
+  // Faults 20 and 21 keep a notice off the link, with the block seeing tp_fill_ready low, while a wake-up is presented.
+  // Fault 20 holds lines without waiters (tp_fill_low_pri = 1), which must pass held wake-ups, and fault 21 holds
+  // lines with waiters, which may wait. The bench must fail on fault 20 and pass with fault 21.
+  assign fill_held = ((fault == 20 || fault == 21) && !fill_shown && tp_wake_valid && (tp_fill_low_pri == (fault == 20))) ||
+                     (fault == 22 && !fill_shown && db_kept);
+  assign fill_ready_i = tp_fill_ready && !fill_held;
 
   // INPUTS TO THE BLOCK
   assign fill_done_i = (fault == 18) ? fill_xfer_d : tp_fill_done;                                          // done right after its notice
@@ -178,18 +249,23 @@ module akermanite_fq #(
                          (fault == 13 && seen == 10 && drsp_outcome_i == 2'd0) ? 6'd0 : drsp_entry_i;
   assign tp_prsp_valid = (fault == 3 && seen == 10) ? 1'b0 : prsp_valid_i;                                  // prefetch answer lost
   assign tp_evict_ready = (fault == 6 && seen > 100) ? 1'b1 : evict_ready_i;                                // insertions ignored
-  assign tp_wake_req = (fault == 4 && seen == 10) ? wake_req_i ^ 28'h1 : wake_req_i;                        // wrong requester
+  assign tp_wake_req = (fault == 4 && seen == 10) ? wake_req_i ^ 28'h1 :                                    // wrong requester
+                       (fault == 23) ? wake_kept_req : wake_req_i;                                          // wake-up kept back
   assign tp_fill_src = (fault == 11 && seen == 10) ? fill_src_i ^ 4'h1 : fill_src_i;                        // wrong source
-  assign tp_fill_valid = fill_valid_i || (fault == 14 && db_wr_valid && db_wr_ready && !db_done);           // notice with its db_wr
+  assign tp_fill_valid = (fill_valid_i && !fill_held) ||
+                         (fault == 14 && db_wr_valid && db_wr_ready && !db_done);                           // notice with its db_wr
   assign tp_fill_way = (fault == 16 && seen == 10) ? fill_way_i ^ 4'h2 : fill_way_i;                        // wrong way
   assign tp_way_addr = (fault == 17 && seen == 10) ? way_addr_i ^ 46'h1 : way_addr_i;                       // wrong line
 
   // MESH STOP AND DATA BANKS
   assign ms_req_valid = (fault == 9 && seen == 3) ? 1'b0 : ms_req_valid_i;                                  // withdrawn for a cycle
   assign ms_req_prefetch = (fault == 5 && seen == 10) ? !ms_req_prefetch_i : ms_req_prefetch_i;             // wrong class
-  assign db_wr_low_pri = (fault == 1 && seen == 10) ? !db_low_pri_i : db_low_pri_i;                         // wrong priority
-  assign db_wr_data = (fault == 10 && seen == 10) ? db_data_i ^ (512'h1 << 300) : db_data_i;                // one bit flipped
-  assign db_wr_way = (fault == 15 && seen == 10) ? db_way_i ^ 4'h8 : db_way_i;                              // wrong way
+  assign db_wr_low_pri = (fault == 1 && seen == 10) ? !db_low_pri_i :                                       // wrong priority
+                         (fault == 22) ? db_kept_low_pri : db_low_pri_i;                                    // write kept back
+  assign db_wr_data = (fault == 10 && seen == 10) ? db_data_i ^ (512'h1 << 300) :                           // one bit flipped
+                      (fault == 22) ? db_kept_data : db_data_i;
+  assign db_wr_way = (fault == 15 && seen == 10) ? db_way_i ^ 4'h8 :                                        // wrong way
+                     (fault == 22) ? db_kept_way : db_way_i;
 
   // CONTROL AND THROTTLE
   assign thr_level = (fault == 7 && ctl_seen == 2) ? thr_level_i ^ 3'h1 : thr_level_i;                      // wrong level
