@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/picture.mk
 include murphi/model.mk
 include tb/bench.mk
 include scripts/checks.mk

@@ -114,12 +114,9 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/global_route.odb
 	$(ORFS_ROUTE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# Final reports with extracted parasitics, and the GDS. Instance names are
-# set apart from net names first, so that the netlists can be written.
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb flow/final_names.tcl
-	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc
-	FLOW_DB=$(FLOW_RESULTS)/6_1_fill.odb $(FLOW_OPENROAD) flow/final_names.tcl
-	$(ORFS_ROUTE) do-6_final.sdc do-6_report do-gds
+# Final reports with extracted parasitics, and the GDS.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $@
 
 # Routing usage by gcell after global routing, with the fill buffer pin edges,
@@ -182,7 +179,7 @@ check-floorplan-bad: $(FLOW_DB)
 	! FLOW_DB=$(FLOW_BUILD)/floorplan_bad.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/floorplan_bad.log 2>&1
 	cat $(FLOW_BUILD)/floorplan_bad.log
-	for item in fill_orientation fill_channel keepouts pin_side north_pins scan_cells chains; do \
+	for item in fill_orientation fill_gap fill_channel keepouts pin_side north_pins scan_cells chains; do \
 	  grep -q "^FAIL $$item" $(FLOW_BUILD)/floorplan_bad.log || { echo "not caught: $$item"; exit 1; }; \
 	done
 
@@ -266,7 +263,7 @@ report-routed: $(FLOW_BUILD)/final.odb
 ECO_THREADS      = 8
 ECO_RESULTS      = $(FLOW_BUILD)/results/asap7/akermanite_fq/eco
 ORFS_ECO         = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
-FLOW_ECO_INPUTS  = flow/eco.tcl flow/final_names.tcl
+FLOW_ECO_INPUTS  = flow/eco.tcl
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/global_route.stamp flow-inputs
 	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(FLOW_BUILD)/global_route.stamp)
@@ -278,7 +275,6 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/final.odb
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO) ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/final.odb RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	FLOW_DB=$(ECO_RESULTS)/6_1_fill.odb $(FLOW_OPENROAD) flow/final_names.tcl
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $@
 	grep -E "^ECO " $(FLOW_BUILD)/logs/asap7/akermanite_fq/eco/6_0_eco.log

@@ -25,4 +25,16 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] { emit $file pin $box $dbu }
   }
 }
+
+# NAMED MACROS AND PORTS
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { emit $file "macro:[$master getName]:[$inst getName]" [$inst getBBox] $dbu }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] { emit $file "port:[$bterm getName]" $box $dbu }
+  }
+}
 close $file

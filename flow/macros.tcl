@@ -80,19 +80,55 @@ proc add_soft_blockage {x1 y1 x2 y2} {
   $blockage setSoft
 }
 
+# FILL BUFFER GAP
+# Abutting, the upper buffer's lowest M4 pin (rd_out[0]) lies 48 nm above the
+# lower one's M4 obstruction, which is wide metal and wants 72 nm. The gap
+# is that shortfall rounded up to 2.16 um, 8 rows and 45 M4 tracks, so the
+# upper buffer stays on both grids.
+proc lowest_pin_offset {master layer_name} {
+  set lowest ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $layer_name} continue
+        if {$lowest eq "" || [$box yMin] < $lowest} { set lowest [$box yMin] }
+      }
+    }
+  }
+  return $lowest
+}
+
+proc highest_obstruction_offset {master layer_name} {
+  set highest 0
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} continue
+    set highest [expr {max($highest, [$box yMax])}]
+  }
+  return [expr {[$master getHeight] - $highest}]
+}
+
+set fill_master [[dict get $fill high] getMaster]
+set m4 [$tech findLayer M4]
+set wide_spacing [$m4 getSpacing [$fill_master getWidth] [$m4 getWidth]]
+set clearance [expr {[lowest_pin_offset $fill_master M4] + [highest_obstruction_offset $fill_master M4]}]
+set fill_gap [expr {2.16 * ceil(max(0, $wide_spacing - $clearance) / ($dbu * 2.16))}]
+puts [format "Fill buffer gap %.2f um: M4 wide spacing %.3f um, pin and obstruction clearance %.3f um" \
+  $fill_gap [expr {$wide_spacing / double($dbu)}] [expr {$clearance / double($dbu)}]]
+
 # FILL BUFFERS
 # Stacked against the west edge from the north corner, high half on top.
 lassign [macro_size [dict get $fill high]] fill_width fill_height
+set fill_bottom [expr {$top - 2 * $fill_height - $fill_gap}]
 place_macro_at [dict get $fill high] $left [expr {$top - $fill_height}] MY
-place_macro_at [dict get $fill low] $left [expr {$top - 2 * $fill_height}] MY
-add_soft_blockage [expr {$left + $fill_width}] [expr {$top - 2 * $fill_height}] \
-  [expr {$left + $fill_width + $fill_channel}] $top
+place_macro_at [dict get $fill low] $left $fill_bottom MY
+add_soft_blockage [expr {$left + $fill_width}] $fill_bottom [expr {$left + $fill_width + $fill_channel}] $top
 
 # WAITERS
 # Stacked against the west edge under the fill buffers, two rows of sites apart.
 lassign [macro_size [dict get $waiters 0]] waiter_width waiter_height
 set waiter_gap 2.16
-set waiter_top [expr {$top - 2 * $fill_height - $waiter_gap}]
+set waiter_top [expr {$fill_bottom - $waiter_gap}]
 for {set k 0} {$k < 4} {incr k} {
   set y [expr {$waiter_top - ($k + 1) * $waiter_height - $k * $waiter_gap}]
   place_macro_at [dict get $waiters $k] $left $y MY

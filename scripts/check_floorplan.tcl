@@ -99,7 +99,7 @@ proc run_checks {} {
     if {[$inst getOrient] ne "MY"} { set pins_east 0 }
   }
   set stacked [expr {[[[lindex $fill 0] getBBox] yMax] == [$core yMax]
-                    && [[[lindex $fill 1] getBBox] yMax] == [[[lindex $fill 0] getBBox] yMin]}]
+                    && [[[lindex $fill 1] getBBox] yMax] <= [[[lindex $fill 0] getBBox] yMin]}]
   report fill_orientation [expr {$flush_west && $pins_east && $stacked}] \
     "fill buffers and waiters flush with the west core edge, mirrored (MY) so the pins face east, fill buffers stacked in the north"
   set waiters_below 1
@@ -140,6 +140,75 @@ proc run_checks {} {
     lappend detail [format "%.2f um free%s" [um $free] [expr {$covered ? " under a soft blockage" : ", no soft blockage"}]]
   }
   report fill_channel $channel_ok [join $detail ", "]
+
+  # FILL BUFFER GAP
+  # An M4 pin of each buffer faces the other's M4 obstruction across the gap,
+  # which is wide metal, so the gap must make up the wide-metal spacing. The
+  # gap is then rounded up to whole rows and M4 tracks.
+  lassign $fill upper lower
+  set m4 [[[ord::get_db] getTech] findLayer M4]
+  set nearest {}
+  foreach inst $fill {
+    set box [$inst getBBox]
+    set edge [expr {$inst eq $upper ? [$box yMin] : [$box yMax]}]
+    set shapes {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {$layer eq $m4} { lappend shapes pin [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] }
+      }
+    }
+    # The Tcl binding cannot apply an instance transform, so the
+    # obstructions are mirrored here by orientation.
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY MX R180}} { error "fill buffer [$inst getName] is turned $orient" }
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if {[$obstruction getTechLayer] ne $m4} continue
+      set x [expr {$orient in {MY R180} ? [list [expr {[$box xMax] - [$obstruction xMax]}] [expr {[$box xMax] - [$obstruction xMin]}]]
+                                          : [list [expr {[$box xMin] + [$obstruction xMin]}] [expr {[$box xMin] + [$obstruction xMax]}]]}]
+      set y [expr {$orient in {MX R180} ? [list [expr {[$box yMax] - [$obstruction yMax]}] [expr {[$box yMax] - [$obstruction yMin]}]]
+                                          : [list [expr {[$box yMin] + [$obstruction yMin]}] [expr {[$box yMin] + [$obstruction yMax]}]]}]
+      lappend shapes obstruction [list [lindex $x 0] [lindex $y 0] [lindex $x 1] [lindex $y 1]]
+    }
+    foreach {kind shape} $shapes {
+      lassign $shape x1 y1 x2 y2
+      set distance [expr {$inst eq $upper ? $y1 - $edge : $edge - $y2}]
+      if {![dict exists $nearest $inst $kind] || $distance < [lindex [dict get $nearest $inst $kind] 0]} {
+        dict set nearest $inst $kind [list $distance $shape]
+      }
+    }
+    foreach kind {pin obstruction} {
+      if {![dict exists $nearest $inst $kind]} { error "fill buffer [$inst getName] has no M4 $kind" }
+    }
+  }
+
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pitch [$m4 getPitch]
+  set divisor $site_height
+  set rest $pitch
+  while {$rest} { lassign [list $rest [expr {$divisor % $rest}]] divisor rest }
+  set step [expr {$site_height * $pitch / $divisor}]
+  set clearance 0
+  set derivation {}
+  foreach {pin_inst obstruction_inst} [list $upper $lower $lower $upper] {
+    lassign [dict get $nearest $pin_inst pin] pin_distance pin_shape
+    lassign [dict get $nearest $obstruction_inst obstruction] obstruction_distance obstruction_shape
+    lassign $pin_shape px1 py1 px2 py2
+    lassign $obstruction_shape ox1 oy1 ox2 oy2
+    set width [expr {max(min($px2 - $px1, $py2 - $py1), min($ox2 - $ox1, $oy2 - $oy1))}]
+    set run [expr {max(0, min($px2, $ox2) - max($px1, $ox1))}]
+    set spacing [$m4 findV55Spacing $width $run]
+    set clearance [expr {max($clearance, $spacing - $pin_distance - $obstruction_distance)}]
+    lappend derivation [format "%s pin %.3f + %s obstruction %.3f against spacing %.3f" \
+      [expr {$pin_inst eq $upper ? "upper" : "lower"}] [um $pin_distance] \
+      [expr {$obstruction_inst eq $upper ? "upper" : "lower"}] [um $obstruction_distance] [um $spacing]]
+  }
+  set required [expr {($clearance + $step - 1) / $step * $step}]
+  set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+  report fill_gap [expr {$gap >= $required}] \
+    [format "%.3f um between the fill buffers, %.3f um required in steps of %.3f um (%s)" \
+      [um $gap] [um $required] [um $step] [join $derivation ", "]]
 
   # KEEP-OUTS
   set halos 0

@@ -15,6 +15,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The lower fill buffer moved up against the upper one.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend fill $inst }
+}
+lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $fill] lower upper
+lassign [$lower getLocation] x y
+$lower setPlacementStatus PLACED
+$lower setLocation $x [expr {$y + [[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+$lower setPlacementStatus FIRM
+
 # The soft blockages of the pin channels removed.
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
@@ -37,21 +48,27 @@ foreach {port x1 y1 x2 y2} [list \
 # A plain flop left among the scan flops.
 odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] planted_plain_flop
 
-# Chain 3 cut: one flop's scan input taken from its own data input.
-set net [[$block findBTerm "scan_in\[3\]"] getNet]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set flop [$iterm getInst]
-    set next [[$flop findITerm QN] getNet]
-    foreach load [$next getITerms] {
-      if {[[$load getMTerm] getName] eq "SI"} {
-        $load disconnect
-        $load connect [[[$load getInst] findITerm D] getNet]
-        break
-      }
+# Chain 3 cut: the second flop's scan input taken from its own data input.
+# Placement buffers the scan ports and long chain links, so the search
+# passes buffers.
+proc next_scan_input {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffered "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { set buffered [[$inst findITerm Y] getNet] }
     }
-    break
+    if {$buffered eq "NULL"} break
+    set net $buffered
   }
+  error "no scan input found from net [$net getName]"
 }
+
+set first [[next_scan_input [[$block findBTerm "scan_in\[3\]"] getNet]] getInst]
+set second [next_scan_input [[$first findITerm QN] getNet]]
+$second disconnect
+$second connect [[[$second getInst] findITerm D] getNet]
 
 write_db $::env(BAD_DB)
