@@ -64,4 +64,11 @@ export POST_DETAIL_PLACE_TCL  = flow/supplies.tcl
 export SCAN_CHAINS            = 16
 export SCAN_CONTROL_CHAINS    = 2
 
+# DESIGN REPAIR
+# Sign-off found slew over its 0.32 ns limit at 124 pins after the flow had
+# repaired to the limit itself, since its extraction and corners differ from
+# the flow's estimates. Repair aims 20% inside the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 export SKIP_REPORT_METRICS = 1

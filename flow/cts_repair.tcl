@@ -34,16 +34,27 @@ proc driver_location {net} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin (25 fF) gets a buffer of its own beside it, fed from the
-# tree two levels above the leaf nearest to it. Hung on a tree net directly,
-# the wire to the pin put the SRAMs 160 to 200 ps behind the mean at the fast
-# corner, and hold at their inputs failed by up to 160 ps. Through the buffer
-# they are clocked about 50 ps behind it, which hold repair can absorb.
-set levels_above_leaf 2
-set sram_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach {name port} $::sram_clock_pins {
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
+# Each SRAM clock pin (25 fF) gets a BUFx8 of its own, fed from a net of the
+# tree at or above the leaf nearest to the SRAM. Hung on a leaf net, the
+# wire to the pin put the SRAMs 160 to 200 ps behind the registers at the
+# fast corner, and from two levels above the leaf about 50 ps behind. Each
+# SRAM is now clocked up to the lead below ahead of the registers' mean, so
+# that the flops' own clock-to-output delay covers most of the macro's 50 ps
+# hold. The read paths out of the SRAMs, the filter bits into the lookup
+# stage among them, gain the same amount, and the write paths have the
+# slack to give.
+set sram_lead 40
+set sram_clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Tree nets from the leaf nearest to the SRAM up to the clock port.
+proc tree_path {port x y} {
   set net ""
   foreach leaf [tree_leaves $port] {
     lassign [driver_location $leaf] dx dy
@@ -53,25 +64,152 @@ foreach {name port} $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  for {set level 0} {$level < $levels_above_leaf} {incr level} {
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} { set net [[[$driver getInst] findITerm A] getNet] }
+  set path [list $net]
+  while {[set driver [driver_iterm $net]] ne ""} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend path $net
+  }
+  return $path
+}
+
+# The tap buffer stands beside the load of the tapped net nearest to the
+# SRAM, so that the tree net gains one pin and no long wire. A clock wire
+# of 150 um on M4 and M5 took about 100 ps at the fast corner, so a repeater
+# follows every 25 um on the way to the SRAM, first north or south, then
+# west or east into its pin channel.
+proc clear_repeaters {buffer sram_net} {
+  set output [$buffer findITerm Y]
+  set net [$output getNet]
+  while {$net ne "NULL" && [$net getName] ne [$sram_net getName]} {
+    set repeater ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set repeater [$iterm getInst] }
+    }
+    set following [[$repeater findITerm Y] getNet]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $repeater
+    set net $following
+  }
+  if {[$output getNet] eq "NULL"} { $output connect $sram_net }
+}
+
+proc tap_sram {buffer net sram_net sram_x sram_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  clear_repeaters $buffer $sram_net
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      lassign [list $x $y] x0 y0
     }
   }
+  $input connect $net
+  $buffer setLocation $x0 $y0
 
-  set buffer_name "[string map {\\ {} [ _ ] _ . _} $name]_clock"
-  set buffer [odb::dbInst_create $block $sram_clock_buffer $buffer_name]
-  $buffer setLocation [expr {$x + 1000}] $y
+  set repeaters [expr {int($best / (25.0 * $dbu))}]
+  if {!$repeaters} return
+  set dy [expr {$sram_y - $y0}]
+  set dx [expr {$sram_x - $x0}]
+  set previous [$buffer findITerm Y]
+  $previous disconnect
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set step [expr {double($k) * $best / ($repeaters + 1)}]
+    if {$step <= abs($dy)} {
+      set x $x0
+      set y [expr {$y0 + ($dy < 0 ? -$step : $step)}]
+    } else {
+      set x [expr {$x0 + ($dx < 0 ? -1 : 1) * ($step - abs($dy))}]
+      set y $sram_y
+    }
+    set name "[$buffer getName]_$k"
+    set repeater [odb::dbInst_create $block $master $name]
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block "[$sram_net getName]_$k"]
+    $wire setSigType CLOCK
+    $previous connect $wire
+    [$repeater findITerm A] connect $wire
+    set previous [$repeater findITerm Y]
+  }
+  $previous connect $sram_net
+}
+
+set sram_taps {}
+foreach {name port} $::sram_clock_pins {
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set path [tree_path $port $x $y]
+  set base [string map {\\ {} [ _ ] _ . _} $name]
+  set buffer [odb::dbInst_create $block $sram_clock_buffer ${base}_clock_buffer]
   $buffer setPlacementStatus PLACED
-  set sram_net [odb::dbNet_create $block $buffer_name]
+  set sram_net [odb::dbNet_create $block ${base}_clock]
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $sram_net
   $iterm connect $sram_net
-  lassign [driver_location $net] dx dy
-  puts [format "%s clocked by %s from %s, driver %.1f um away" $name $buffer_name [$net getName] \
-    [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]]
+  dict set sram_taps $name [list $buffer $path $port $x $y $sram_net]
 }
+
+# Every SRAM is tried on the first six levels of its path and on the clock
+# port's own net, and keeps the level whose fast-corner arrival comes nearest
+# the registers' mean less the lead. Each trial is one timing update of the
+# whole design.
+proc candidate_net {path level levels} {
+  return [lindex $path [expr {$level == $levels - 1 ? [llength $path] - 1 : min($level, [llength $path] - 1)}]]
+}
+set_propagated_clock [all_clocks]
+set sram_clock_vertices {}
+set sram_names {}
+dict for {name tap} $sram_taps { dict set sram_names [string map {\\ {}} $name] $name }
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [string map {\\ {}} [sta::get_full_name [$pin instance]]]
+  if {[dict exists $sram_names $inst]} { dict set sram_clock_vertices [dict get $sram_names $inst] [lindex [$pin vertices] 0] }
+}
+if {[dict size $sram_clock_vertices] != [dict size $sram_taps]} {
+  error "found the clock pins of [dict size $sram_clock_vertices] of [dict size $sram_taps] SRAMs in the timing graph"
+}
+set levels 0
+dict for {name tap} $sram_taps { set levels [expr {min(6, max($levels, [llength [lindex $tap 1]] - 1))}] }
+incr levels
+set arrivals {}
+for {set level 0} {$level < $levels} {incr level} {
+  dict for {name tap} $sram_taps {
+    lassign $tap buffer path port x y sram_net
+    tap_sram $buffer [candidate_net $path $level $levels] $sram_net $x $y
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {name tap} $sram_taps {
+    set port [lindex $tap 2]
+    set arrival [dict get [::clock_arrival::at_vertex [dict get $sram_clock_vertices $name] rise] $port fast]
+    dict set arrivals $name $level [sta::time_sta_ui $arrival]
+  }
+}
+
+set targets {}
+dict for {name tap} $sram_taps {
+  set port [lindex $tap 2]
+  if {![dict exists $targets $port]} { dict set targets $port [expr {[mean_clock_arrival $port fast] - $sram_lead}] }
+}
+dict for {name tap} $sram_taps {
+  lassign $tap buffer path port x y sram_net
+  set target [dict get $targets $port]
+  set best 0
+  dict for {level arrival} [dict get $arrivals $name] {
+    if {abs($arrival - $target) < abs([dict get $arrivals $name $best] - $target)} { set best $level }
+  }
+  set net [candidate_net $path $best $levels]
+  tap_sram $buffer $net $sram_net $x $y
+  puts [format "%s clocked from %s, %d levels above its leaf: %.1f ps at fast, target %.1f ps" \
+    $name [$net getName] $best [dict get $arrivals $name $best] $target]
+}
+estimate_parasitics -placement
 
 # CONTROL CLOCK INSERTION
 # ctl_clk clocks far fewer flops, so its tree is shallower. Buffers after its

@@ -21,6 +21,14 @@ FLOW_ROUTE_SETTINGS += \
   SKIP_CTS_REPAIR_TIMING=1 \
   CTS_BUF_LIST='BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L'
 
+# Leaf clusters of at most 16 flops within 30 um. On the same placement the
+# tree builder's own choice (30 flops within 50 um) gave 1,185 clock buffers
+# and a mean insertion of 339 ps on the free tree at the slow corner, and
+# these limits 940 buffers and 323 ps, so less of the insertion takes OCV.
+FLOW_ROUTE_SETTINGS += \
+  CTS_CLUSTER_SIZE=16 \
+  CTS_CLUSTER_DIAMETER=30
+
 # GLOBAL ROUTING
 FLOW_ROUTE_SETTINGS += \
   PRE_GLOBAL_ROUTE_TCL=flow/global_route.tcl \

@@ -84,7 +84,8 @@ puts "Scan: [llength $flops] flops, $control_count on ctl_clk in $control_chains
 
 # ORDER
 # Each domain is cut into horizontal strips of equal flop count, one strip a
-# chain, and each strip is walked in rows of 2.16 um, alternating direction.
+# chain, and each strip is walked in rows of 2.16 um, alternating direction,
+# one clock net after another.
 proc walk {units} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set row_height [expr {round(2.16 * $dbu)}]
@@ -96,7 +97,21 @@ proc walk {units} {
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $item 2] }
-  return $ordered
+
+  # Flops of one clock net follow each other, in the order in which the walk
+  # first meets each net. A shift from a gated branch into the free tree, or
+  # back, meets the skew between the two, and such scan inputs took nearly
+  # half of the hold buffers when the walk ignored the clock nets.
+  set nets {}
+  set members {}
+  foreach inst $ordered {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $members $net]} { lappend nets $net }
+    dict lappend members $net $inst
+  }
+  set grouped {}
+  foreach net $nets { lappend grouped {*}[dict get $members $net] }
+  return $grouped
 }
 
 set chain_units {}
@@ -168,6 +183,155 @@ for {set k 0} {$k < $chains} {incr k} {
   $scan_out connect $previous
   puts "Scan: chain $k, [llength $order] flops on [dict get $domain [lindex $order 0]]"
 }
+
+# SCAN PORT BUFFERS
+# Each scan_in and scan_out port gets a buffer beside its pin, so that no
+# port meets a flop pin directly. The stitch has just made these nets, and
+# the port buffering before placement saw scan_in unread and scan_out tied.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc pin_location {bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  return [list $x $y]
+}
+
+proc buffer_port {bterm master} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+  set buffer [odb::dbInst_create $block $master $name]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $buffer setLocation {*}[pin_location $bterm]
+  $buffer setPlacementStatus PLACED
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+}
+
+for {set k 0} {$k < $chains} {incr k} {
+  buffer_port [$block findBTerm "scan_in\[$k\]"] $port_buffer_master
+  buffer_port [$block findBTerm "scan_out\[$k\]"] $port_buffer_master
+}
+puts "Scan: $chains scan_in and $chains scan_out ports buffered"
+
+# SCAN ENABLE TREE
+# scan_en reaches every SE pin, about 9,000 of them. The sinks are split
+# at the median of the longer side, four ways a level, until a group has
+# at most 48 pins, and each group gets a buffer at its centre. The placer's
+# design repair then sizes the tree against the slew limit.
+set enable_port [$block findBTerm scan_en]
+set port_net [$enable_port getNet]
+set root_buffer ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+if {$root_buffer eq ""} {
+  buffer_port $enable_port $port_buffer_master
+  set root_buffer [[lindex [[$enable_port getNet] getITerms] 0] getInst]
+  set port_net [$enable_port getNet]
+}
+
+# Timing-driven placement has already buffered the net. Its buffers go,
+# and their loads join the sinks of the new tree.
+set enable_net [[$root_buffer findITerm Y] getNet]
+set enable_sinks {}
+set old_buffers {}
+set nets [list $port_net $enable_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $root_buffer} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+      lappend old_buffers $inst
+    } else {
+      lappend enable_sinks $iterm
+    }
+  }
+}
+foreach inst [lsort -unique $old_buffers] {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
+}
+puts "Scan: [llength [lsort -unique $old_buffers]] placement buffers removed from scan_en"
+
+proc split_sinks {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed {}
+  foreach iterm $sinks { lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm] }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] { lappend sorted [lindex $item 1] }
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+set ::enable_buffers 0
+proc enable_tree {sinks level} {
+  set block [ord::get_db_block]
+  set groups [list $sinks]
+  if {[llength $sinks] > 48} {
+    set groups {}
+    foreach half [split_sinks $sinks] {
+      lappend groups {*}[expr {[llength $half] > 1 ? [split_sinks $half] : [list $half]}]
+    }
+  }
+
+  # Groups of a large level get their own subtree first.
+  set loads {}
+  foreach group $groups {
+    if {[llength $sinks] > 48} {
+      lappend loads [enable_tree $group [expr {$level + 1}]]
+    } else {
+      lappend loads {*}$group
+    }
+  }
+
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [lrange [$iterm getAvgXY] 1 2] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set name "scan_en_tree_$::enable_buffers"
+  incr ::enable_buffers
+  set master [[ord::get_db] findMaster [expr {[llength $sinks] > 48 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [$buffer findITerm A]
+}
+
+set top_input [enable_tree $enable_sinks 0]
+$top_input connect $enable_net
+puts "Scan: scan_en reaches [llength $enable_sinks] pins through $::enable_buffers buffers"
 
 # SUPPLIES
 # Buffers from the placer's timing repair join the supply nets.
