@@ -7,9 +7,13 @@ FLOW_ROUTE_SETTINGS = \
   FLOW_SDC=flow/akermanite_fq.sdc
 
 # TIMING REPAIR
-# After the tree and after global routing, at both corners.
+# After the tree and after global routing, at both corners. Setup is
+# repaired 20 ps beyond the A0 period. Sign-off read 3 ps less setup slack
+# than global routing on the first pass, and B0 takes 45 ps more. On the
+# first pass's clock tree, 86 endpoints missed 1.111 ns by up to 46 ps, so
+# the margin leaves the ECO rounds fewer and smaller misses.
 FLOW_ROUTE_SETTINGS += \
-  SETUP_SLACK_MARGIN=0 \
+  SETUP_SLACK_MARGIN=20 \
   HOLD_SLACK_MARGIN=10
 
 # CLOCK TREE
