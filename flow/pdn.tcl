@@ -45,7 +45,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply pins are M4 bars across each macro; the M5 straps take them.
-define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram7_64x28 fakeram7_64x256 fakeram7_256x32} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+set macro_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_256x32} -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The first pass's static IR drop was worst at a waiter macro, 2.76% of the
+# 3% limit, and B0 raises the clock 4% on a grid frozen at A0. Over the four
+# waiter macros the M5 straps are three times as dense, so that each M4
+# supply bar has more vias up to the M6 straps.
+define_pdn_grid -name waiter_sram -voltage_domains CORE -macro -cells {fakeram7_64x28} -halo $macro_halo
+add_pdn_stripe -grid waiter_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_connect -grid waiter_sram -layers {M4 M5}
+add_pdn_connect -grid waiter_sram -layers {M5 M6}
