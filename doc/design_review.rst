@@ -238,3 +238,70 @@ expected 16``).
        sources with its level, sent in ascending order within 20
        ``ctl_clk`` cycles.
      - ``test=ctl_reset`` (failed on the design before the fix)
+
+Closure findings
+----------------
+
+Reading the first full pass found these faults in the plan's clock,
+floorplan, scan and power sections. Each changes the plan, and each was
+measured before and after on the same placement or in the next A0 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - A scan chain walked its strip without regard to clock nets, so its
+       shifts crossed between gated branches and the free tree, whose
+       insertion differed by up to 76 ps at SS. Scan inputs took 3,477 of
+       the 7,478 hold buffers at the clock tree stage, and the routed block
+       held 12% hold buffers, most of them on a crowded M2.
+     - serious
+     - The stitch walks each strip one clock net after another.
+     - ``runs/closure_diagnosis.rst`` (3,477 before, 377 after), hold
+       buffer classes in every clock tree report
+   * - C2
+     - The SRAMs were clocked about 50 ps behind the registers that feed
+       them, so every macro input needed its 50 ps of macro hold plus the
+       lag in hold buffers.
+     - serious
+     - Each SRAM is clocked from the tree level, or the clock port's net,
+       nearest 40 ps ahead of the registers' mean, with repeaters every
+       25 um.
+     - ``runs/closure_diagnosis.rst`` (673 SRAM hold buffers before, 0
+       after)
+   * - C3
+     - The two fill buffers abutted, and the upper one's lowest M4 pin lay
+       48 nm from the lower one's wide M4 obstruction, which wants 72 nm.
+       One spacing violation could never be routed.
+     - serious
+     - A gap derived from the pin and obstruction geometry, rounded to
+       2.16 um.
+     - ``make check-floorplan`` (``fill_gap``, seen to fail on the abutting
+       placement), the router's violation count
+   * - C4
+     - Port buffering runs before the scan stitch, so twelve scan inputs met
+       a flop's SI pin directly, and ``scan_en`` reached 512 SE pins of the
+       data-bank register on one unbuffered branch (slew over 0.32 ns in
+       shift).
+     - serious
+     - The scan stage buffers every scan port and builds the ``scan_en``
+       tree (341 buffers, at most 35 pins each).
+     - sign-off ``port_buffers`` and slew items
+   * - C5
+     - Design repair aimed at the slew limit itself, and sign-off's own
+       extraction found 124 pins over it.
+     - minor
+     - Repair keeps 20% inside the slew and capacitance limits.
+     - sign-off slew items
+   * - C6
+     - The drop at a waiter macro, 2.76% of 3%, would reach about 2.9% at
+       900 MHz with the ECO's cells, on a grid frozen at A0.
+     - minor
+     - Three times the M5 straps over the waiter macros.
+     - sign-off ``ir`` item of both configurations

@@ -319,9 +319,20 @@ frequency, with each rising edge on a rising edge of ``clk``. The two are
 timed together as synchronous clocks, with no exceptions between them, and
 the sign-off configuration must list them as related. Our clock script builds
 one tree for each and matches the insertion delay of ``ctl_clk`` to that of
-``clk``. The macros hang on the register tree next to their logic, not on a
-tree of their own, so that their clock arrives with that of the flops that
-feed them.
+``clk``. The macros are not sinks of the tree builder, which would give them
+a tree of their own. After the tree is built, each SRAM's clock pin is fed
+through a BUFx8, with a repeater every 25 um, from the level of its register
+tree path (or the clock port's own net) whose arrival at the fast corner
+comes nearest 40 ps ahead of the registers' mean. The flops' clock to output
+then covers most of the macros' 50 ps hold, and the read paths out of the
+macros gain the same time.
+
+The tree's leaf clusters hold at most 16 flops within 30 um. Clock gates
+drive small trees of their own behind them, which the tree builder's latency
+balancer matches to the free tree. The skew target is set from the routed
+design and recorded in the run records: the insertion of ``clk`` spreads
+124 ps at SS in the first pass's sign-off extraction, mostly between gated
+and free branches.
 
 Nothing crosses between the domains as a one-cycle pulse, because a
 ``ctl_clk`` pulse spans two ``clk`` cycles and two toggles within one
@@ -513,8 +524,11 @@ The filter path is the only one near the loop's slack. If placement shows
 less slack than the estimate, the spare answer cycle takes a register behind the
 banks without changing the ports. At the fast corner a flop's clock to output
 is about 23 ps against the macros' 50 ps hold and 8 ps of uncertainty, and a
-hold buffer gives about 9 ps, so each macro input needs four or five hold
-buffers and room for them next to its pins.
+hold buffer gives about 9 ps. With the macro clocked at the registers' mean
+each macro input would need four or five hold buffers. The macro clocks lead
+the registers (see "Clocks, resets and modes"), which leaves most inputs
+without any, and the pin channels keep room for them where the lead falls
+short.
 
 The design is one flat level, so there is no flat timing across levels to
 run. Sign-off timing of the block is its flat timing.
@@ -535,7 +549,13 @@ position, so that the chains follow the placement. The rules:
   at every stage and the shift simulation allows for it,
 * every clock gate is an ICG cell behind ``fq_clock_gate`` with its test
   enable on ``scan_en``, and the macros stay out of the chains,
-* ``scan_out`` is driven low in the RTL until the chains are stitched.
+* ``scan_out`` is driven low in the RTL until the chains are stitched,
+* within its strip a chain takes one clock net's flops after another, so
+  that few shifts cross between a gated branch and the free tree, where the
+  skew between them would need hold buffers,
+* every ``scan_in`` and ``scan_out`` port gets a buffer beside its pin, and
+  ``scan_en`` reaches its SE pins through a buffer tree built in the scan
+  stage, at most 48 pins a buffer.
 
 We estimate about 9,300 flops (entries 2,900, counts and snapshot 2,050,
 averages 1,020, filter valid bits 1,020, fill registers 1,080, ports, issue,
@@ -558,11 +578,13 @@ fill 52% of it. With the estimated cells:
 * core: (4,868 + 7,400) / 0.52 = 23,592 um2,
 * width sqrt(23,592 / 1.3) = 135 um and height 175 um.
 
-The floorplan script computes the core from the synthesized netlist and rounds
-the width to 0.432 um and the height to 2.16 um. The size is therefore fixed
-after the first synthesis, and its measured figure replaces this estimate.
-Placement and repair can add 8 to 24% to the cell area, so the final
-utilization will be somewhat above 52%.
+The first full pass sized the core from the synthesized netlist, with the
+width rounded to 0.432 um and the height to 2.16 um: 139.104 x 181.44 um in a
+die of 143.424 x 185.76 um (26,642.4 um2). At RTL freeze this outline became
+a limit, and the floorplan script now sets these die and core coordinates
+directly, so that a change of synthesis or scan settings moves only the
+utilization. Placement and repair add 8 to 24% to the cell area, so the
+routed utilization is somewhat above 52%.
 
 **Macros.** The placement follows the data flow. The widest bus in the
 block is the 512-bit line, which comes from the fill buffers and leaves on the
@@ -575,6 +597,10 @@ the filter serves the prefetch and eviction logic next to the lookup.
   (MY) so that their pins face east toward the logic. The beats reach them
   from the east through a channel east of their pin edge, and the 512-bit
   read data crosses back over them on M6 to the ``db_`` pins beside them.
+  The two stand 2.16 um apart. Abutting, the upper buffer's lowest M4 pin
+  lies 48 nm from the lower one's M4 obstruction, which as wide metal wants
+  72 nm, so the macro script derives the gap from that geometry and rounds
+  it up to 8 rows (45 M4 tracks).
 * The four 64x28 waiter macros are stacked against the west edge below the
   fill buffers, 2.16 um apart and mirrored, next to the ``tp_`` pins whose
   requester records they hold.
@@ -707,7 +733,10 @@ M9          vertical    straps 1.6 um, a pair every 10.8 um, which are the
 M6 and M8 run the same way, so each M8 strap lies over an M6 strap of its
 own net and the via stacks between them land on the M7 straps, outside the
 reserved bands. The macros' supply bars on M4 are taken by the M5 straps over
-them.
+them. Over the four waiter macros those straps stand every 1.8 um instead of
+5.4 um, because the first pass's drop was worst at a waiter macro (2.76%)
+and the grid is frozen for B0, whose 4% faster clock and added cells would
+take that to about 2.9%.
 
 **IR drop.** The limit is 3% per rail. At the typical corner, where sign-off
 computes power and drop, that is 21 mV of 0.70 V, and we hold the estimate
