@@ -4,8 +4,9 @@ if {![info exists core_period]} { set core_period 1156 }
 set control_period [expr {2 * $core_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ctl_clk -period $control_period [get_ports ctl_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
-set_clock_uncertainty -setup [expr {0.03 * $control_period}] [get_clocks ctl_clk]
+# Setup uncertainty is 3% of the period, rounded up to 0.1 ps.
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $control_period) / 10.0}] [get_clocks ctl_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk ctl_clk}]
 
 # MODE
