@@ -16,18 +16,19 @@ bench:
 	signoff run signoff/akermanite_fq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_THREADS)
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the hand-off views, the sign-off
-# command in both modes at both corners, and our own checks of what the
-# command does not measure. Every part runs, and the target fails if any fails.
+# From a clean checkout: the flow to GDS with its closure ECO, the hand-off
+# views, the sign-off command in both modes at both corners, and our own
+# checks of what the command does not measure. Every part runs, and the
+# target fails if any fails.
 SIGNOFF_JOBS = 8
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory eco views
 	status=0; \
-	signoff run signoff/akermanite_fq.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/akermanite_fq.toml -D flow=$(FLOW_BUILD) -D variant=$(A0_VARIANT) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOW_DB=$(FLOW_BUILD)/placed.odb || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_BUILD)/final.odb SCAN_BUILD=build/checks/scan_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(A0_DB) SCAN_BUILD=build/checks/scan_final || status=1; \
 	exit $$status

@@ -3,6 +3,12 @@ FLOW_THREADS  = 8
 FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/akermanite_fq/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
+# The A0 database is the result of the closure ECO on the routed database.
+ECO_THREADS   = 8
+A0_VARIANT    = eco
+A0_RESULTS    = $(FLOW_BUILD)/results/asap7/akermanite_fq/$(A0_VARIANT)
+A0_DB         = $(FLOW_BUILD)/eco.odb
+
 # The platform's list, which the command line replaces, and DFFHQx4, which has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -199,14 +205,14 @@ FLOW_FAST_LIBS = $(filter-out %FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(FLOW_
   $(foreach macro,fakeram7_64x28 fakeram7_64x256 fakeram7_256x32,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
 FLOW_LIBS_slow = $(FLOW_SLOW_LIBS)
 FLOW_LIBS_fast = $(FLOW_FAST_LIBS)
-VIEW_INPUTS    = $(FLOW_BUILD)/final.odb flow/views.tcl constraints/func.sdc constraints/common.sdc
+VIEW_INPUTS    = $(A0_DB) flow/views.tcl constraints/func.sdc constraints/common.sdc
 
 .PHONY: views
 views: $(VIEW_DIR)/akermanite_fq.lef $(VIEW_DIR)/akermanite_fq_slow.lib $(VIEW_DIR)/akermanite_fq_fast.lib
 
 $(VIEW_DIR)/akermanite_fq.lef: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/akermanite_fq.gds
+	cp $(A0_RESULTS)/6_final.gds $(VIEW_DIR)/akermanite_fq.gds
 	VIEW_CORNER=none VIEW_DIR=$(VIEW_DIR) FLOW_DB=$< $(FLOW_OPENROAD) -threads $(FLOW_THREADS) flow/views.tcl \
 	  > $(VIEW_DIR)/views_none.log 2>&1 || { tail -20 $(VIEW_DIR)/views_none.log; exit 1; }
 	grep -q "^LEF: M7 obstructed outside" $(VIEW_DIR)/views_none.log
@@ -225,10 +231,10 @@ $(VIEW_DIR)/akermanite_fq_%.lib: $(VIEW_INPUTS)
 ROUTED_SDC ?= constraints/func.sdc
 
 .PHONY: check-routed
-check-routed: $(FLOW_BUILD)/final.odb
+check-routed: $(A0_DB)
 	@mkdir -p $(FLOW_BUILD)/checks
 	@for corner in slow fast; do \
-	  FLOW_CORNER=$$corner FLOW_DB=$< FLOW_SDC=$(ROUTED_SDC) FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  FLOW_CORNER=$$corner FLOW_DB=$< FLOW_SDC=$(ROUTED_SDC) FLOW_SPEF=$(A0_RESULTS)/6_final.spef \
 	    FLOW_LIBS="$$( [ $$corner = slow ] && echo '$(FLOW_SLOW_LIBS)' || echo '$(FLOW_FAST_LIBS)')" \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/check_routed.tcl > $(FLOW_BUILD)/checks/routed_$$corner.log 2>&1 & \
 	done; wait
@@ -238,11 +244,11 @@ check-routed: $(FLOW_BUILD)/final.odb
 
 # The planted faults must each be reported, and the check must fail.
 .PHONY: check-routed-bad
-check-routed-bad: $(FLOW_BUILD)/final.odb
+check-routed-bad: $(A0_DB)
 	@mkdir -p $(FLOW_BUILD)/checks
 	FLOW_DB=$< BAD_DB=$(FLOW_BUILD)/routed_bad.odb $(FLOW_OPENROAD) tests/cases/routed_bad.tcl
 	! FLOW_CORNER=slow FLOW_DB=$(FLOW_BUILD)/routed_bad.odb FLOW_SDC=tests/cases/routed_bad.sdc \
-	  FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_LIBS='$(FLOW_SLOW_LIBS)' \
+	  FLOW_SPEF=$(A0_RESULTS)/6_final.spef FLOW_LIBS='$(FLOW_SLOW_LIBS)' \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_routed.tcl > $(FLOW_BUILD)/checks/routed_bad.log 2>&1
 	grep -E "^(PASS|FAIL|NOTE) |^ROUTED CHECK" $(FLOW_BUILD)/checks/routed_bad.log
 	for item in slvt_share m7_reservation insertion_match; do \
@@ -252,29 +258,30 @@ check-routed-bad: $(FLOW_BUILD)/final.odb
 
 # A picture of the routed layout, M2 to M7, from the final GDS.
 .PHONY: report-routed
-report-routed: $(FLOW_BUILD)/final.odb
-	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd image=$(FLOW_BUILD)/routed.png -r flow/gds_image.py
+report-routed: $(A0_DB)
+	klayout -zz -rd gds=$(A0_RESULTS)/6_final.gds -rd image=$(FLOW_BUILD)/routed.png -r flow/gds_image.py
 
-# TIMING ECO
-# A round of slew, setup and hold repair on the final database. Its result is
-# the ORFS variant eco, on which the stock final steps run as for the base.
-# The first run repaired timing but did not get through detailed routing
-# (runs/first_eco_attempt.rst), so make signoff does not use it yet.
-ECO_THREADS      = 8
-ECO_RESULTS      = $(FLOW_BUILD)/results/asap7/akermanite_fq/eco
-ORFS_ECO         = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
-FLOW_ECO_INPUTS  = flow/eco.tcl
+# CLOSURE ECO
+# Slew, setup and hold repair with extracted parasitics on the routed
+# database, and incremental routing of the nets it touched (eco/repair.tcl,
+# which the B0 rounds share). Its result is the ORFS variant eco, on which
+# the stock final steps run, and it is the A0 database: views, checks,
+# sign-off and B0 start from it.
+FLOW_ECO_INPUTS = eco/repair.tcl
+ORFS_ECO        = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/global_route.stamp flow-inputs
 	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(FLOW_BUILD)/global_route.stamp)
 
 .PHONY: eco
-eco: $(FLOW_BUILD)/eco.odb
+eco: $(A0_DB)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/final.odb
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS_ECO) ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/final.odb RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+$(A0_DB): $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/routed.odb
+	rm -rf $(A0_RESULTS)
+	mkdir -p $(A0_RESULTS)
+	$(ORFS_ECO) ECO_START=$(CURDIR)/$(FLOW_BUILD)/routed.odb ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
+	  RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(A0_RESULTS)/6_1_fill.sdc $(A0_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.odb $@
+	cp $(A0_RESULTS)/6_final.odb $@
 	grep -E "^ECO " $(FLOW_BUILD)/logs/asap7/akermanite_fq/eco/6_0_eco.log

@@ -1,0 +1,289 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+
+# SETTINGS
+# A trial round repairs only about ECO_ENDPOINTS setup endpoints and adds as
+# many hold buffers at most. ECO_REPAIR_ONLY stops after legalization, with
+# placement parasitics, for a database that is not routed yet. ECO_BUDGET 0
+# reports the added area and moved cells without stopping at the B0 limits.
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set endpoint_limit [setting ECO_ENDPOINTS ""]
+set repair_only [expr {[setting ECO_REPAIR_ONLY 0] eq "1"}]
+set budget [expr {[setting ECO_BUDGET 1] eq "1"}]
+set setup_margin [setting ECO_SETUP_MARGIN 5]
+set hold_margin [setting ECO_HOLD_MARGIN 5]
+set route_iterations [setting ECO_ROUTE_ITERATIONS 20]
+
+set summary [open $::env(REPORTS_DIR)/eco_summary.txt w]
+proc summary {pattern args} {
+  set line [format "ECO $pattern" {*}$args]
+  puts $line
+  puts $::summary $line
+  flush $::summary
+}
+
+# CONSTRAINTS
+# The flow's SDC, which leaves scan_en free so that the shift paths get hold
+# repair too, after the B0 periods in a B0 round. The port budgets count from
+# the built tree.
+set ::clock_tree_built 1
+foreach sdc $::env(ECO_SDC) {
+  read_sdc $sdc
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# With both corners loaded, the SPEF is read for each of them.
+proc parasitics {name} {
+  if {$::repair_only} {
+    estimate_parasitics -placement
+    return
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(OBJECTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
+  }
+}
+
+proc report_slack {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  summary "%s: setup WNS %.1f ps, TNS %.1f ps at SS, %d failing endpoints; hold WNS %.1f ps at FF" $stage \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+}
+
+# CELLS
+# Standard cells by name with master and placement. Fill, decap and tap cells
+# are left out, and macros are fixed.
+proc cells {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    dict set found [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] \
+      [expr {[$master getWidth] * [$master getHeight] / 1e6}]]
+  }
+  return $found
+}
+
+proc slvt_share {cells} {
+  set slvt 0
+  dict for {name cell} $cells {
+    if {[string match *_SL [lindex $cell 0]]} { incr slvt }
+  }
+  return [expr {100.0 * $slvt / [dict size $cells]}]
+}
+
+# Vt flavours of one cell share its layout, so a swap needs no new wires.
+proc footprint {master} {
+  regsub {_(L|SL|R)$} $master {} base
+  return $base
+}
+
+set a0_cells [cells]
+set a0_area 0.0
+dict for {name cell} $a0_cells { set a0_area [expr {$a0_area + [lindex $cell 3]}] }
+set area_budget [expr {0.02 * $a0_area}]
+set moved_budget [expr {int(0.05 * [dict size $a0_cells])}]
+summary "start: %d cells, %.1f um2, SLVT %.1f%%" [dict size $a0_cells] $a0_area [slvt_share $a0_cells]
+
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  dict set connections [$net getName] [lsort $pins]
+}
+
+parasitics before
+report_slack before
+
+# REPAIR
+# Fill cells stay out until routing is clean. Global routing records every
+# net that the repair and the legalizer touch from here on.
+remove_fillers
+if {!$repair_only} {
+  source flow/global_route.tcl
+  global_route -start_incremental
+}
+
+# The resizer's area limit keeps the growth, resized cells included, within
+# the budget of added cells.
+set core_area [expr {[rsz::design_area] / [rsz::utilization]}]
+set max_utilization [expr {100.0 * ([rsz::design_area] + $area_budget * 1e-12) / $core_area}]
+
+# SLVT is barred when fewer cells than the move budget remain below the 35%
+# share. Vt swaps are the cheapest move of the repair, which would otherwise
+# spend the share first.
+set slvt_headroom [expr {0.35 * [dict size $a0_cells] - [slvt_share $a0_cells] / 100.0 * [dict size $a0_cells]}]
+if {$slvt_headroom < $moved_budget} {
+  set_dont_use [get_lib_cells */*_SL]
+  summary "SLVT barred, %.0f cells below the 35%% share" $slvt_headroom
+}
+
+# Sizing, Vt swaps, buffers and clones only. Pin swaps and buffer removal are
+# left out, so that every A0 cell keeps its connections, buffers and clones
+# aside.
+set frozen_logic {-skip_pin_swap -skip_buffer_removal}
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
+
+set setup_arguments [list -setup -sequence sizeup,vt_swap,clone -setup_margin 5 -max_utilization $max_utilization {*}$frozen_logic]
+set failing [sta::endpoint_violation_count max]
+if {$endpoint_limit ne "" && $failing > 0} {
+  lappend setup_arguments -repair_tns [expr {min(100.0, 100.0 * $endpoint_limit / $failing)}]
+}
+repair_timing {*}$setup_arguments
+report_slack setup
+
+# Hold repair may add buffers up to the area limit, and in a trial round up
+# to the endpoint count. It stops with an error at either limit, which the
+# budget below then judges.
+set hold_arguments [list -hold -hold_margin $hold_margin -setup_margin 0 -max_utilization $max_utilization {*}$frozen_logic]
+if {$endpoint_limit ne ""} {
+  lappend hold_arguments -max_buffer_percent [expr {100.0 * $endpoint_limit / [llength [$block getInsts]]}]
+}
+if {[catch {repair_timing {*}$hold_arguments} message]} {
+  summary "hold repair stopped: %s" $message
+}
+report_slack hold
+
+# LEGALIZATION
+# Only new and resized cells move. Every other cell is locked while the
+# placer runs and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $a0_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $a0_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# BUDGET
+set b0_cells [cells]
+set added 0
+set added_area 0.0
+set moved 0
+set resized 0
+set touched {}
+dict for {name cell} $b0_cells {
+  if {![dict exists $a0_cells $name]} {
+    incr added
+    set added_area [expr {$added_area + [lindex $cell 3]}]
+    dict set touched $name 1
+    continue
+  }
+  lassign [dict get $a0_cells $name] master location orient
+  if {[lindex $cell 0] ne $master} { incr resized }
+  if {[lrange $cell 1 2] ne [list $location $orient]} {
+    incr moved
+    dict set touched $name 1
+  } elseif {[footprint [lindex $cell 0]] ne [footprint $master]} {
+    dict set touched $name 1
+  }
+}
+summary "cells: %d added, %.1f um2, %.2f%% of the A0 cell area (under 2%%); %d resized" \
+  $added $added_area [expr {100.0 * $added_area / $a0_area}] $resized
+summary "moved: %d instances, %.2f%% of %d (under 5%%)" $moved [expr {100.0 * $moved / [dict size $a0_cells]}] \
+  [dict size $a0_cells]
+summary "SLVT share: %.1f%% of %d cells (at most 35%%)" [slvt_share $b0_cells] [dict size $b0_cells]
+if {$budget && ($added_area >= $area_budget || $moved > $moved_budget || [slvt_share $b0_cells] > 35.0)} {
+  write_db $::env(RESULTS_DIR)/eco_over_budget.odb
+  error "ECO over budget, the round stops before routing"
+}
+
+if {$repair_only} {
+  write_db $::env(RESULTS_DIR)/eco_repaired.odb
+  exit
+}
+
+# PIN ACCESS
+# Detailed routing stops (DRT-1231) on a cell pin without an access point,
+# also on a net that the repair did not touch. Access is computed again for
+# the changed cells, and the net of every pin still without one is rerouted.
+pin_access
+set no_access {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {![llength [$iterm getPrefAccessPoints]]} { dict set no_access [$net getName] 1 }
+  }
+}
+
+# NETS TO REROUTE
+# A net loses its wires where a pin of it was added, moved or reshaped, where
+# it gained or lost a pin, or where a pin has no access point. Every other
+# net keeps its wires.
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  set pins {}
+  set changed [dict exists $no_access $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $touched [$inst getName]]} { set changed 1 }
+  }
+  if {!$changed && (![dict exists $connections $name] || [lsort $pins] ne [dict get $connections $name])} {
+    set changed 1
+  }
+  if {$changed} { dict set rerouted $name $net }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+summary "nets rerouted: %d, %d of them for pin access" [dict size $rerouted] [dict size $no_access]
+
+global_route -end_incremental
+
+# DETAILED ROUTING
+# The iterations are bounded (ECO_ROUTE_ITERATIONS), so that a round that does
+# not converge stops with its markers written out instead of running for hours.
+proc marker_count {path} {
+  if {![file exists $path]} { error "detailed routing wrote no marker report $path" }
+  set file [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
+detailed_route -output_drc $markers -droute_end_iter $route_iterations -verbose 1
+set violations [marker_count $markers]
+summary "routing: %d violations after at most %d iterations" $violations $route_iterations
+if {$violations > 0 || ![design_is_routed]} {
+  write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+  error "ECO routing is not clean"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/6_1_fill.v
+
+# RESULT
+parasitics after
+report_slack after
