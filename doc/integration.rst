@@ -227,7 +227,11 @@ What the block expects of the tag pipeline
   after its transfer and a prefetch at least three.
 * The install notice on ``tp_fill_*`` and the wake-ups on ``tp_wake_*`` come
   only after the line has been written to the data banks, and wait for
-  their ready.
+  their ready. The tag pipeline must take each of the two links without
+  waiting for a transfer on the other. A line with waiters may hold its
+  notice behind an earlier line's wake-ups, so holding ``tp_wake_ready``
+  until a notice transfers, or ``tp_fill_ready`` until a wake-up transfers,
+  can stop both links.
 * ``tp_evict_*`` reports a prefetched line evicted unused and ``tp_use_*``
   the first demand hit on a prefetched line, each with its source.
 
