@@ -314,13 +314,14 @@ proc enable_tree {sinks level} {
     set x [expr {$x + $load_x}]
     set y [expr {$y + $load_y}]
   }
-  set name "scan_en_tree_$::enable_buffers"
+  # Verilog keeps nets and instances in one name space, so the two names differ.
+  set index $::enable_buffers
   incr ::enable_buffers
   set master [[ord::get_db] findMaster [expr {[llength $sinks] > 48 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master scan_en_buffer_$index]
   $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block scan_en_tree_$index]
   [$buffer findITerm Y] connect $net
   foreach iterm $loads {
     $iterm disconnect
