@@ -1,5 +1,6 @@
 include flow/flow.mk
 include flow/picture.mk
+include eco/eco.mk
 include murphi/model.mk
 include tb/bench.mk
 include scripts/checks.mk
@@ -16,10 +17,10 @@ bench:
 	signoff run signoff/akermanite_fq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_THREADS)
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS with its closure ECO, the hand-off
-# views, the sign-off command in both modes at both corners, and our own
-# checks of what the command does not measure. Every part runs, and the
-# target fails if any fails.
+# From a clean checkout: A0 to GDS with its closure ECO and hand-off views,
+# then the B0 rounds on the A0 database. The sign-off command runs on both
+# configurations in both modes at both corners, and our own checks cover what
+# it does not measure. Every part runs, and the target fails if any fails.
 SIGNOFF_JOBS = 8
 
 .PHONY: signoff
@@ -31,4 +32,9 @@ signoff:
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(A0_DB) SCAN_BUILD=build/checks/scan_final || status=1; \
+	$(MAKE) --no-print-directory b0 || status=1; \
+	signoff run signoff/akermanite_fq_b0.toml -D flow=$(FLOW_BUILD) -D b0=$(B0_BUILD) -D round=$(lastword $(B0_ROUNDS)) \
+	  -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(B0_BUILD)/$(lastword $(B0_ROUNDS)).odb SCAN_BUILD=build/checks/scan_b0 || status=1; \
 	exit $$status

@@ -138,7 +138,7 @@ if {$slvt_headroom < $moved_budget} {
 set frozen_logic {-skip_pin_swap -skip_buffer_removal}
 repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
 
-set setup_arguments [list -setup -sequence sizeup,vt_swap,clone -setup_margin 5 -max_utilization $max_utilization {*}$frozen_logic]
+set setup_arguments [list -setup -sequence sizeup,vt_swap,clone -setup_margin $setup_margin -max_utilization $max_utilization {*}$frozen_logic]
 set failing [sta::endpoint_violation_count max]
 if {$endpoint_limit ne "" && $failing > 0} {
   lappend setup_arguments -repair_tns [expr {min(100.0, 100.0 * $endpoint_limit / $failing)}]

@@ -1,0 +1,122 @@
+set failures 0
+proc report {item ok detail} {
+  puts "[expr {$ok ? "PASS" : "FAIL"}] $item: $detail"
+  if {!$ok} { incr ::failures }
+}
+
+proc open_block {path} {
+  if {![file readable $path]} { error "cannot read $path" }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set chip [$db getChip]
+  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} { error "$path holds no design" }
+  return [$chip getBlock]
+}
+
+# Standard cells by name with their area in um2. Fill, decap and tap
+# cells are left out, and macros go in a list of their own.
+proc census {block} {
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set cells {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict set macros [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+      continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    dict set cells [$inst getName] [expr {[$master getWidth] / $units * [$master getHeight] / $units}]
+  }
+  return [list $cells $macros]
+}
+
+# Every shape of every supply net, one line each, sorted. Via boxes go by
+# via name and origin, wire boxes by layer and corners.
+proc grid_shapes {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    set name [$net getName]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} { set via [$box getTechVia] }
+          lappend shapes [list $name via [$via getName] {*}[$box getViaXY]]
+        } else {
+          lappend shapes [list $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$box getWireShapeType]]
+        }
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc run_checks {} {
+  set a0 [open_block $::env(ECO_A0_DB)]
+  set b0 [open_block $::env(ECO_B0_DB)]
+  lassign [census $a0] a0_cells a0_macros
+  lassign [census $b0] b0_cells b0_macros
+
+  # ADDED CELL AREA
+  # Against the standard cells of A0, macros excluded. A resized cell keeps
+  # its name and is not counted as added.
+  set a0_area 0.0
+  dict for {name area} $a0_cells { set a0_area [expr {$a0_area + $area}] }
+  set added 0
+  set added_area 0.0
+  set b0_area 0.0
+  dict for {name area} $b0_cells {
+    set b0_area [expr {$b0_area + $area}]
+    if {[dict exists $a0_cells $name]} continue
+    incr added
+    set added_area [expr {$added_area + $area}]
+  }
+  set share [expr {$a0_area > 0 ? 100.0 * $added_area / $a0_area : 100.0}]
+  report added_area [expr {$a0_area > 0 && $share < 2.0}] \
+    [format "%d cells added, %.1f um2, %.2f%% of the A0 cell area of %.1f um2 (under 2%%)" $added $added_area $share $a0_area]
+  puts [format "NOTE cell area: A0 %.1f um2 in %d cells, B0 %.1f um2 in %d cells, %+.2f%%" \
+    $a0_area [dict size $a0_cells] $b0_area [dict size $b0_cells] [expr {100.0 * ($b0_area - $a0_area) / $a0_area}]]
+
+  # MACROS
+  set changed {}
+  dict for {name placement} $a0_macros {
+    if {![dict exists $b0_macros $name]} {
+      lappend changed "$name removed"
+    } elseif {[dict get $b0_macros $name] ne $placement} {
+      lappend changed "$name from {$placement} to {[dict get $b0_macros $name]}"
+    }
+  }
+  dict for {name placement} $b0_macros {
+    if {![dict exists $a0_macros $name]} { lappend changed "$name added" }
+  }
+  report macros [expr {[dict size $a0_macros] > 0 && ![llength $changed]}] \
+    [format "%d macros in A0, %d changed %s" [dict size $a0_macros] [llength $changed] [lrange $changed 0 2]]
+
+  # POWER GRID
+  set a0_shapes [grid_shapes $a0]
+  set b0_shapes [grid_shapes $b0]
+  set a0_hash [format %08x [zlib crc32 [join $a0_shapes \n]]]
+  set b0_hash [format %08x [zlib crc32 [join $b0_shapes \n]]]
+  set difference {}
+  if {$a0_shapes ne $b0_shapes} {
+    set count {}
+    foreach shape $a0_shapes { dict set count $shape 1 }
+    foreach shape $b0_shapes {
+      if {[dict exists $count $shape]} { dict unset count $shape } else { lappend difference "added {$shape}" }
+    }
+    dict for {shape one} $count { lappend difference "removed {$shape}" }
+  }
+  report power_grid [expr {[llength $a0_shapes] > 0 && $a0_shapes eq $b0_shapes}] \
+    [format "%d supply shapes in A0 (crc %s), %d in B0 (crc %s), %d differ %s" [llength $a0_shapes] $a0_hash \
+      [llength $b0_shapes] $b0_hash [llength $difference] [lrange $difference 0 1]]
+}
+
+if {[catch run_checks message]} {
+  puts "FAIL check: $message"
+  incr failures
+}
+puts [expr {$failures ? "ECO CHECK FAIL" : "ECO CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
