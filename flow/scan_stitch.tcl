@@ -207,7 +207,10 @@ proc buffer_port {bterm master} {
   $buffer setPlacementStatus PLACED
   $bterm disconnect
   $bterm connect $port_net
+  # An inner net that kept the input port's name would join the port again
+  # in the written netlist, so it is renamed.
   if {[$bterm getIoType] eq "INPUT"} {
+    $net rename "${name}_net"
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
   } else {
