@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 # many hold buffers at most. ECO_REPAIR_ONLY stops after legalization, with
 # placement parasitics, for a database that is not routed yet. ECO_BUDGET 0
 # reports the added area and moved cells without stopping at the B0 limits.
+# ECO_REPAIR_DESIGN 0 leaves slew and capacitance alone, and
+# ECO_SETUP_SEQUENCE names the resizer's setup moves.
 proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
@@ -18,6 +20,8 @@ set budget [expr {[setting ECO_BUDGET 1] eq "1"}]
 set setup_margin [setting ECO_SETUP_MARGIN 5]
 set hold_margin [setting ECO_HOLD_MARGIN 5]
 set route_iterations [setting ECO_ROUTE_ITERATIONS 20]
+set repair_design [expr {[setting ECO_REPAIR_DESIGN 1] eq "1"}]
+set setup_sequence [setting ECO_SETUP_SEQUENCE sizeup,vt_swap,clone]
 
 set summary [open $::env(REPORTS_DIR)/eco_summary.txt w]
 proc summary {pattern args} {
@@ -99,8 +103,10 @@ set moved_budget [expr {int(0.05 * [dict size $a0_cells])}]
 summary "start: %d cells, %.1f um2, SLVT %.1f%%" [dict size $a0_cells] $a0_area [slvt_share $a0_cells]
 
 set connections {}
+set wired {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
   set pins {}
   foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
   dict set connections [$net getName] [lsort $pins]
@@ -136,14 +142,52 @@ if {$slvt_headroom < $moved_budget} {
 # left out, so that every A0 cell keeps its connections, buffers and clones
 # aside.
 set frozen_logic {-skip_pin_swap -skip_buffer_removal}
-repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
+if {$repair_design} {
+  repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
+}
 
-set setup_arguments [list -setup -sequence sizeup,vt_swap,clone -setup_margin $setup_margin -max_utilization $max_utilization {*}$frozen_logic]
+set setup_arguments [list -setup -sequence $setup_sequence -setup_margin $setup_margin -max_utilization $max_utilization {*}$frozen_logic]
 set failing [sta::endpoint_violation_count max]
 if {$endpoint_limit ne "" && $failing > 0} {
   lappend setup_arguments -repair_tns [expr {min(100.0, 100.0 * $endpoint_limit / $failing)}]
 }
-repair_timing {*}$setup_arguments
+
+# With Vt swaps alone, the cells on each path that misses the margin are
+# swapped here from LVT to their SLVT twins, which keep every pin shape and
+# wire. The resizer's own swaps on the A0 closure run dropped the wires of
+# four nets around moves that it tried and undid.
+proc swap_vt_on_paths {margin} {
+  set swapped 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $margin]
+    set candidates {}
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        if {[sta::is_clock $pin] || [$pin instance] eq "NULL"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {![regsub {_L$} [[$inst getMaster] getName] {_SL} twin]} continue
+        dict set candidates [$inst getName] [list $inst $twin]
+      }
+    }
+    if {![dict size $candidates]} break
+    dict for {name candidate} $candidates {
+      lassign $candidate inst twin
+      set master [[ord::get_db] findMaster $twin]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  summary "Vt swaps on failing paths: %d cells" $swapped
+}
+
+if {$setup_sequence eq "vt_swap"} {
+  swap_vt_on_paths $setup_margin
+} else {
+  repair_timing {*}$setup_arguments
+}
 report_slack setup
 
 # Hold repair may add buffers up to the area limit, and in a trial round up
@@ -214,30 +258,24 @@ if {$repair_only} {
 }
 
 # PIN ACCESS
-# Detailed routing stops (DRT-1231) on a cell pin without an access point,
-# also on a net that the repair did not touch. Access is computed again for
-# the changed cells, and the net of every pin still without one is rerouted.
-pin_access
+# The detailed router's pin_access command, run here on the A0 closure run,
+# left every signal net of the written database without its wires, so pin
+# access is left to the detailed router, which computes it for the nets it
+# routes.
 set no_access {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {![llength [$iterm getPrefAccessPoints]]} { dict set no_access [$net getName] 1 }
-  }
-}
 
 # NETS TO REROUTE
 # A net loses its wires where a pin of it was added, moved or reshaped, where
-# it gained or lost a pin, or where a pin has no access point. Every other
+# it gained or lost a pin, or where a pin has no access point. A net whose
+# wires the repair itself dropped (four of them in the A0 closure run, around
+# moves that the resizer tried and undid) is routed again too. Every other
 # net keeps its wires.
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
   set pins {}
-  set changed [dict exists $no_access $name]
+  set changed [expr {[dict exists $no_access $name] || ([dict exists $wired $name] && [$net getWire] eq "NULL")}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins [$inst getName]/[[$iterm getMTerm] getName]
@@ -266,13 +304,19 @@ proc marker_count {path} {
   return $count
 }
 
-set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route -output_drc $markers -droute_end_iter $route_iterations -verbose 1
-set violations [marker_count $markers]
-summary "routing: %d violations after at most %d iterations" $violations $route_iterations
-if {$violations > 0 || ![design_is_routed]} {
-  write_db $::env(RESULTS_DIR)/eco_unrouted.odb
-  error "ECO routing is not clean"
+# A repair that changes no pin shape (Vt swaps only) leaves nothing to
+# reroute, and the detailed router is not started.
+if {[dict size $rerouted]} {
+  set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
+  detailed_route -output_drc $markers -droute_end_iter $route_iterations -verbose 1
+  set violations [marker_count $markers]
+  summary "routing: %d violations after at most %d iterations" $violations $route_iterations
+  if {$violations > 0 || ![design_is_routed]} {
+    write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+    error "ECO routing is not clean"
+  }
+} else {
+  summary "routing: no net to reroute, detailed routing skipped"
 }
 
 # FILL AND SUPPLIES
@@ -284,6 +328,5 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/6_1_fill.v
 
-# RESULT
-parasitics after
-report_slack after
+# A second extraction in this session finds nothing to extract, so the
+# stock final stage extracts and times the result.

@@ -262,11 +262,11 @@ report-routed: $(A0_DB)
 	klayout -zz -rd gds=$(A0_RESULTS)/6_final.gds -rd image=$(FLOW_BUILD)/routed.png -r flow/gds_image.py
 
 # CLOSURE ECO
-# Slew, setup and hold repair with extracted parasitics on the routed
-# database, and incremental routing of the nets it touched (eco/repair.tcl,
-# which the B0 rounds share). Its result is the ORFS variant eco, on which
-# the stock final steps run, and it is the A0 database: views, checks,
-# sign-off and B0 start from it.
+# Setup and hold repair with extracted parasitics on the routed database
+# (eco/repair.tcl, which the B0 rounds share). At A0 it swaps Vt flavours
+# alone, which changes no pin shape, so no net is rerouted. Its result is the
+# ORFS variant eco, on which the stock final steps run, and it is the A0
+# database: views, checks, sign-off and B0 start from it.
 FLOW_ECO_INPUTS = eco/repair.tcl
 ORFS_ECO        = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
@@ -280,6 +280,7 @@ $(A0_DB): $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/routed.odb
 	rm -rf $(A0_RESULTS)
 	mkdir -p $(A0_RESULTS)
 	$(ORFS_ECO) ECO_START=$(CURDIR)/$(FLOW_BUILD)/routed.odb ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
+	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=vt_swap ECO_HOLD_MARGIN=0 \
 	  RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(A0_RESULTS)/6_1_fill.sdc $(A0_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds

@@ -8,41 +8,72 @@ steps each of 16 prefetcher sources among five aggressiveness levels. It is
 implemented flat in ASAP7 as the level `akermanite_fq`, with 32 fill queue
 entries and ten SRAM macros.
 
-<img src="runs/first_full_pass.png" width="260" alt="routed akermanite_fq, M2 to M7">
+<img src="doc/floorplan.png" width="420" alt="akermanite_fq floorplan: macros, pin channels, reserved M7 bands and pins by interface">
 
-The block is **not signed off**. It is routed to GDS at full size from the
-frozen RTL (commit `cb2a37f`, see "RTL freeze" in `doc/plan.rst`), and the
-full `signoff` run ends SIGNOFF OPEN: every failing item is listed in
-`signoff/pending` with its figure. The misses are a few picoseconds of setup
-and hold, slew at 124 pins, missing input buffers on 12 scan inputs, and one
-spacing violation between the two fill buffers
-(`runs/first_full_pass.rst`).
+The floorplan picture is written by `make report-floorplan`
+(`flow/floorplan_image.py`) from the A0 closure run's placement.
+
+The block is **not signed off**. The A0 closure run took the frozen RTL
+(commit `cb2a37f`, see "RTL freeze" in `doc/plan.rst`) to GDS with every fix
+of the closure diagnosis, and the full `signoff` run on it before its closure
+ECO passed 23 checks, among them DRC, LVS, equivalence, gate simulation,
+hold in both modes at every corner, slew, capacitance and the port buffers.
+What remains is listed in `signoff/pending`: static IR drop 3.02% against
+3% at the waiter macros, and a setup miss of 0.2 ps on one endpoint, which
+the closure ECO repaired (+11.1 ps in the flow's extraction) and which
+sign-off has not yet judged. B0 has its configuration, round script and own
+check, and no round has run (`runs/a0_closure.rst`). `make signoff` has not
+been run from a clean checkout in one go: the stages ran one by one, as the
+run record says.
 
 ## Targets and results
 
-| target | specification | measured | run |
+A0 figures are from the A0 closure run (`runs/a0_closure.rst`): the frozen
+RTL of commit `cb2a37f` through the flow scripts of commit `0368f0b`, timed
+by `signoff run` (SS, 5% OCV, extracted parasitics) before the closure ECO.
+The B0 column is empty because no B0 round has run.
+
+| target | specification | A0, 865 MHz | B0, 900 MHz |
 |---|---|---|---|
-| core clock, A0 | 1.156 ns at SS 0.63 V 100 C, 5% OCV | setup WNS -4.3 ps, TNS -13.4 ps on 5 endpoints (sign-off, func, SS) | runs/first_full_pass.rst |
-| hold | 8 ps uncertainty, met at FF | -10.8 ps on 17 endpoints (sign-off, func and shift, FF) | runs/first_full_pass.rst |
-| core clock, B0 | 1.111 ns by timing ECO | lookup loop +47.6 ps after placement; not timed after routing | runs/first_full_pass.rst |
-| control clock | half the core clock, synchronous | timed with clk as related clocks; no miss on ctl_clk paths | runs/first_full_pass.rst |
-| clock trees | ctl_clk insertion matched to clk | means 24.7 ps apart at SS, 11.4 ps at FF (own check) | runs/first_full_pass.rst |
-| scan shift | 100 MHz, full scan, 16 chains | 8,898 scan flops; shift simulation passes through all chains of the routed netlist | runs/first_full_pass.rst |
-| outline | 1.3 to 1 at 52% | 139.10 x 181.44 um core, 52.0% after placement, 55.3% routed | runs/first_full_pass.rst |
-| pins | tp_ and db_ west, ms_ east, control south | floorplan check passes | runs/first_full_pass.rst |
-| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band (own check) | runs/first_full_pass.rst |
-| SLVT share | at most 35% of cells | 7.8% (own check) | runs/first_full_pass.rst |
-| static IR drop | 3% per rail | 2.76% VDD, 2.55% VSS (estimate: SRAM power from the specification's figures) | runs/first_full_pass.rst |
-| DRC and LVS | no error beyond a stock block's | deck clean on the 57 windows it ran; the router reports 1 M4 spacing violation; LVS passes | runs/first_full_pass.rst |
-| cells | about 50,000 | 57,278 synthesized with scan flops, 67,279 routed | runs/first_full_pass.rst |
-| demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | bench, test=workload |
-| prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | bench, test=workload |
-| fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | bench, test=workload |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN | runs/first_full_pass.rst |
+| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup -0.2 ps on 1 of 18,685 endpoints before the closure ECO; +11.1 ps after it in the flow's extraction, not yet signed off | not run |
+| hold | 8 ps uncertainty, met at FF | +5.3 ps (func and shift, FF) | not run |
+| control clock | half the core clock, synchronous | no miss on ctl_clk paths; insertion means 10.0 ps apart at SS, -0.7 ps at FF (flow, global route) | not run |
+| clock skew | set from the routed design | clk register arrivals spread 64.4 ps at SS, 37.5 ps at FF; gated and free means 8 ps apart (flow, global route) | tree frozen |
+| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner | not run |
+| scan shift | 100 MHz, full scan, 16 chains | 8,898 scan flops; shift simulation passes through all chains of the placed netlist | not run |
+| outline | 1.3 to 1 at 52%, die 26,100 to 26,650 um2 | die 143.424 x 185.76 um (26,642 um2), 51.7% at floorplan, 53.2% after routing | frozen |
+| pins | tp_ and db_ west, ms_ east, control south | floorplan check passes | frozen |
+| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width; detailed routing 0 violations | frozen |
+| SLVT share | at most 35% of cells | 8.7% | not run |
+| static IR drop | 3% per rail | 3.02% VDD at a waiter macro (estimate: SRAM power from the specification's figures); open | not run |
+| power | | 54.9 mW on the workload (estimate) | not run |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the 57 windows the command drew) | not run |
+| cells | about 50,000 | 58,630 synthesized, 60,656 placed and routed, 2,153 of them hold buffers | added under 2% |
+| demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | same RTL |
+| prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | same RTL |
+| fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | same RTL |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL before the closure ECO (IR drop open; other fails were stale pending rows, fixed scan-input net names and the record) | not run |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
-derate, so those figures are estimates. The figures come from one flow run
-of the RTL of commit `cb2a37f` with the flow scripts of commit `ec7938e`.
+derate, so those figures are estimates, and so are the power and IR drop,
+which take the SRAM powers from the specification's figures.
+
+Equivalence of the final netlist with the RTL leaves 44 of 28,499 compare
+points to the command's 20,000 random cycles. Each is bit 5 of a 6-bit entry
+number, always 0 with 32 entries, whose data input synthesis removed
+(`runs/closure_diagnosis.rst`).
+
+Three mutants survive the bench, and no port behaviour can show them:
+
+* a fill buffer enable held at 1, which only adds reads, while the buffer's
+  output is used only in the cycle after a drain read,
+* a waiter write let through in bank 1 during a completion read of that
+  macro, which overwrites only the completing line's own slot word after the
+  macro has returned it, and the next allocation or merge writes that word
+  before any later read,
+* entry 29's closed state coded as filling, where the two codes differ only
+  in state bit 0, which only the compare with the sent state reads, and both
+  codes fail it.
 
 ## Using the repository
 
@@ -53,8 +84,8 @@ and global placement, fails on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply, runs
 `signoff run --early` on the placed database and holds the layout to the
 floorplan and scan targets. It then runs our four-state reset check and shifts
-patterns through all 16 scan chains of the placed netlist. It takes about 16
-minutes on 8 cores.
+patterns through all 16 scan chains of the placed netlist. It took 18 minutes on
+this machine with a detailed route running beside it.
 
 | command | what it does |
 |---|---|
@@ -63,10 +94,12 @@ minutes on 8 cores.
 | `make views` | hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner |
 | `make check-routed`, `make check-routed-bad` | SLVT share, empty M7 bands and clock insertion on the final database, and the same against planted faults |
 | `make report-place`, `make report-congestion`, `make report-routed` | pictures of the placement, the global-route congestion and the routed layout |
-| `make eco` | a timing ECO round on the final database; its first run stopped in detailed routing (`runs/first_eco_attempt.rst`) |
-| `make signoff` | from a clean checkout: the flow to GDS, the views, `signoff run` in full and our own checks (several hours) |
+| `make eco` | the closure ECO on the routed database (`eco/repair.tcl`), whose result is the A0 database |
+| `make b0`, `make check-eco`, `make check-eco-bad` | the B0 ECO rounds (`eco/roundN.tcl`) on the A0 database, and our check of added area, macros and grid against A0, also against planted faults |
+| `make report-floorplan` | the floorplan picture |
+| `make signoff` | from a clean checkout: A0 to GDS with its closure ECO and views, the B0 rounds, `signoff run` on both configurations and our own checks (several hours) |
 | `make model` | the two Murphi protocol models and their planted faults |
-| `make bench-faults` | the testbench against fourteen planted port faults |
+| `make bench-faults` | the testbench against 22 planted port faults and one allowed change |
 | `make check-floorplan-bad`, `make check-flow-bad` | the floorplan and flow checks against spoiled layouts |
 | `make reset-xcheck`, `make scan-shift` | four-state reset check of the RTL (Icarus) and scan shift simulation of the netlist |
 | `make reset-xcheck-bad`, `make scan-shift-bad` | the same checks against planted faults |
@@ -83,9 +116,10 @@ OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 | `rtl/` | SystemVerilog of the block; `rtl/macros/` holds simulation models of the SRAM macros |
 | `tb/`, `model/` | the self-checking testbench and its reference model |
 | `murphi/` | protocol models |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and our floorplan, macro, pin, power-grid and scan scripts |
+| `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/b0/` the B0 period |
+| `flow/` | flow settings and our floorplan, macro, pin, power-grid, scan and clock scripts |
+| `eco/` | the shared ECO repair script, the B0 round scripts and their make rules |
 | `scripts/` | our own checks |
-| `signoff/` | sign-off configuration, with the locked limits |
+| `signoff/` | sign-off configurations of A0 (with the locked limits) and B0 (`akermanite_fq_b0`, with its own limits), and `signoff/pending` |
 | `doc/` | plan, interface specification, design review, integration notes, protocol models |
 | `runs/` | run records |
