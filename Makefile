@@ -17,15 +17,15 @@ bench:
 	signoff run signoff/akermanite_fq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_THREADS)
 
 # SIGN-OFF
-# From a clean checkout: A0 to GDS with its closure ECO and hand-off views,
-# then the B0 rounds on the A0 database. The sign-off command runs on both
+# From a clean checkout: A0 to GDS with its hand-off views, then the B0
+# rounds on the A0 database. The sign-off command runs on both
 # configurations in both modes at both corners, and our own checks cover what
 # it does not measure. Every part runs, and the target fails if any fails.
 SIGNOFF_JOBS = 8
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory eco views
+	$(MAKE) --no-print-directory final views
 	status=0; \
 	signoff run signoff/akermanite_fq.toml -D flow=$(FLOW_BUILD) -D variant=$(A0_VARIANT) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOW_DB=$(FLOW_BUILD)/placed.odb || status=1; \

@@ -3,11 +3,13 @@ FLOW_THREADS  = 8
 FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/akermanite_fq/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-# The A0 database is the result of the closure ECO on the routed database.
+# The A0 database is the final stage's result. The closure ECO (make eco)
+# is not part of it until its incremental routing works (runs/a0_closure.rst).
 ECO_THREADS   = 8
-A0_VARIANT    = eco
+A0_VARIANT    = base
 A0_RESULTS    = $(FLOW_BUILD)/results/asap7/akermanite_fq/$(A0_VARIANT)
-A0_DB         = $(FLOW_BUILD)/eco.odb
+A0_DB         = $(FLOW_BUILD)/final.odb
+ECO_RESULTS   = $(FLOW_BUILD)/results/asap7/akermanite_fq/eco
 
 # The platform's list, which the command line replaces, and DFFHQx4, which has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -263,10 +265,11 @@ report-routed: $(A0_DB)
 
 # CLOSURE ECO
 # Setup and hold repair with extracted parasitics on the routed database
-# (eco/repair.tcl, which the B0 rounds share). At A0 it swaps Vt flavours
-# alone, which changes no pin shape, so no net is rerouted. Its result is the
-# ORFS variant eco, on which the stock final steps run, and it is the A0
-# database: views, checks, sign-off and B0 start from it.
+# (eco/repair.tcl, which the B0 rounds share), as the ORFS variant eco, on
+# which the stock final steps run. At A0 it swaps Vt flavours alone. Every
+# swap and resize on the A0 closure run dropped the wires of the nets around
+# the cell, and the detailed router then ran away on them, so the result is
+# not yet the A0 database.
 FLOW_ECO_INPUTS = eco/repair.tcl
 ORFS_ECO        = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
@@ -274,15 +277,15 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/global_route.stamp flow-inputs
 	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(FLOW_BUILD)/global_route.stamp)
 
 .PHONY: eco
-eco: $(A0_DB)
+eco: $(FLOW_BUILD)/eco.odb
 
-$(A0_DB): $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/routed.odb
-	rm -rf $(A0_RESULTS)
-	mkdir -p $(A0_RESULTS)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/routed.odb
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) ECO_START=$(CURDIR)/$(FLOW_BUILD)/routed.odb ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
 	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=vt_swap ECO_HOLD_MARGIN=0 \
 	  RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	cp $(A0_RESULTS)/6_1_fill.sdc $(A0_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
-	cp $(A0_RESULTS)/6_final.odb $@
+	cp $(ECO_RESULTS)/6_final.odb $@
 	grep -E "^ECO " $(FLOW_BUILD)/logs/asap7/akermanite_fq/eco/6_0_eco.log

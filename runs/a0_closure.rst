@@ -87,12 +87,12 @@ DRC deck, LVS          pass        pass
 static IR drop, VDD    2.76%       3.02%, open
 =====================  ==========  ===========================================
 
-The other fails were of our making and are fixed for the closure ECO's
-result:
+The other fails were of our making:
 
 * structure: the scan stitch left each ``scan_in`` port's inner net with
   the port's name, so the netlist joined the two (16 nets with two drivers,
-  16 undriven hold buffer inputs). The stitch now renames that net.
+  16 undriven hold buffer inputs). The stitch now renames that net, and
+  this run's final database still has the old names.
 * routing, electrical and slack: rows of ``signoff/pending`` for misses
   that no longer fail (M4 spacing, slew, port buffers, hold). They are
   removed.
@@ -120,11 +120,12 @@ Naming faults found by the checks
 Two script faults reached this run's placement: the ``scan_en`` tree's
 buffers had their nets' names (the scan shift check could not read the
 netlist), and the scan input nets above. Both are fixed at their source in
-``flow/scan_stitch.tcl``. This run's routed database was repaired by two
-one-off renames before the closure ECO (341 instances and 16 nets, names
-only, no change of cells, connections or wires), so it is not exactly what
-``make`` rebuilds from the landing commit, which makes the fixed names
-itself.
+``flow/scan_stitch.tcl``. Before the final stage, this run's routed
+database was repaired by a one-off rename of the 341 ``scan_en`` buffers
+(names only, no change of cells, connections or wires), and before the
+closure ECO attempts also of the 16 scan input nets. So this run's
+databases are not exactly what ``make`` rebuilds from the landing commit,
+which makes the fixed names itself.
 
 Closure ECO
 -----------
@@ -146,4 +147,39 @@ Closure ECO
   but the resizer dropped the wires of four nets around the moves that it
   tried and undid, which the script did not reroute. It now routes again
   every net that lost its wires.
-* The third attempt rerouted those four nets.
+* The third attempt rerouted those four nets, with every other net still
+  wired. The detailed router's first iteration read no violation up to 20%
+  of the die and then 882,111 at 30%, the same runaway as the first ECO
+  attempt (868,365 at 30% for 4,780 nets). We stopped it. The same recipe
+  had converged in three iterations for 40 nets on a small stock block, so
+  the runaway comes from something in this design that the router meets
+  when most nets are already wired, and the next step is to read its marker
+  report at 30%.
+* The fourth attempt swapped the LVT cells of the failing path to SLVT
+  itself (``swapMaster``, 27 cells, setup +11.9 ps), but the swaps too left
+  60 nets without wires, and we stopped it before routing.
+
+So no closure ECO result exists. ``make eco`` stays as the stage that will
+close the last misses once incremental routing works, and the A0 database
+is the final stage's result before it. The setup miss of 0.2 ps stays in
+``signoff/pending``.
+
+Open after this run
+-------------------
+
+* Static IR drop at the waiter macros (3.02%), which needs a grid change and
+  a new A0 run, since the grid is frozen for B0.
+* Incremental routing after an ECO: any sizing or Vt swap drops the wires
+  of the nets around the cell, and the router then runs away (above).
+  B0 depends on it.
+* Setup -0.2 ps on one lookup loop endpoint, to be closed by the ECO.
+* The lookup loop loses 47 ps to skew between the gated demand register
+  and the free-running entry array at SS, which is the first target for
+  B0 at 1.111 ns.
+* ``runs/signoff.csv`` still holds the first pass's figures, so the record
+  check fails on cell area and power until a full run with ``--record``.
+* Not run: the hand-off views of this database, ``make check-routed``, the
+  scan shift simulation of its final netlist (it passed on its placed
+  netlist after the scan_en rename), B0 rounds, and ``make signoff`` from a
+  clean checkout in one go.
+

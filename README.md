@@ -15,27 +15,27 @@ The floorplan picture is written by `make report-floorplan`
 
 The block is **not signed off**. The A0 closure run took the frozen RTL
 (commit `cb2a37f`, see "RTL freeze" in `doc/plan.rst`) to GDS with every fix
-of the closure diagnosis, and the full `signoff` run on it before its closure
-ECO passed 23 checks, among them DRC, LVS, equivalence, gate simulation,
-hold in both modes at every corner, slew, capacitance and the port buffers.
-What remains is listed in `signoff/pending`: static IR drop 3.02% against
-3% at the waiter macros, and a setup miss of 0.2 ps on one endpoint, which
-the closure ECO repaired (+11.1 ps in the flow's extraction) and which
-sign-off has not yet judged. B0 has its configuration, round script and own
-check, and no round has run (`runs/a0_closure.rst`). `make signoff` has not
-been run from a clean checkout in one go: the stages ran one by one, as the
-run record says.
+of the closure diagnosis, and the full `signoff` run on it passed 23 checks,
+among them DRC, LVS, equivalence, gate simulation, hold in both modes at
+every corner, slew, capacitance and the port buffers. Two misses remain in
+`signoff/pending`: static IR drop of 3.02% against 3% at the waiter macros,
+and setup -0.2 ps on one endpoint. The closure ECO that would swap that
+path's Vt could not be routed: every swap dropped the wires around the cell,
+and the detailed router ran away on them (`runs/a0_closure.rst`). B0 has its
+configuration, round script and own check, and no round has run. `make
+signoff` has not been run from a clean checkout in one go: the stages ran one
+by one, as the run record says.
 
 ## Targets and results
 
 A0 figures are from the A0 closure run (`runs/a0_closure.rst`): the frozen
 RTL of commit `cb2a37f` through the flow scripts of commit `0368f0b`, timed
-by `signoff run` (SS, 5% OCV, extracted parasitics) before the closure ECO.
+by `signoff run` (SS, 5% OCV, extracted parasitics).
 The B0 column is empty because no B0 round has run.
 
 | target | specification | A0, 865 MHz | B0, 900 MHz |
 |---|---|---|---|
-| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup -0.2 ps on 1 of 18,685 endpoints before the closure ECO; +11.1 ps after it in the flow's extraction, not yet signed off | not run |
+| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup -0.2 ps on 1 of 18,685 endpoints (the lookup loop); open | not run |
 | hold | 8 ps uncertainty, met at FF | +5.3 ps (func and shift, FF) | not run |
 | control clock | half the core clock, synchronous | no miss on ctl_clk paths; insertion means 10.0 ps apart at SS, -0.7 ps at FF (flow, global route) | not run |
 | clock skew | set from the routed design | clk register arrivals spread 64.4 ps at SS, 37.5 ps at FF; gated and free means 8 ps apart (flow, global route) | tree frozen |
@@ -52,7 +52,7 @@ The B0 column is empty because no B0 round has run.
 | demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | same RTL |
 | prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | same RTL |
 | fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL before the closure ECO (IR drop open; other fails were stale pending rows, fixed scan-input net names and the record) | not run |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: IR drop and setup open; the other fails were stale pending rows, scan input net names (fixed in the scripts since) and the record file | not run |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those figures are estimates, and so are the power and IR drop,
@@ -94,10 +94,10 @@ this machine with a detailed route running beside it.
 | `make views` | hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner |
 | `make check-routed`, `make check-routed-bad` | SLVT share, empty M7 bands and clock insertion on the final database, and the same against planted faults |
 | `make report-place`, `make report-congestion`, `make report-routed` | pictures of the placement, the global-route congestion and the routed layout |
-| `make eco` | the closure ECO on the routed database (`eco/repair.tcl`), whose result is the A0 database |
+| `make eco` | the closure ECO on the routed database (`eco/repair.tcl`); its incremental routing does not work yet |
 | `make b0`, `make check-eco`, `make check-eco-bad` | the B0 ECO rounds (`eco/roundN.tcl`) on the A0 database, and our check of added area, macros and grid against A0, also against planted faults |
 | `make report-floorplan` | the floorplan picture |
-| `make signoff` | from a clean checkout: A0 to GDS with its closure ECO and views, the B0 rounds, `signoff run` on both configurations and our own checks (several hours) |
+| `make signoff` | from a clean checkout: A0 to GDS with its views, the B0 rounds, `signoff run` on both configurations and our own checks (several hours) |
 | `make model` | the two Murphi protocol models and their planted faults |
 | `make bench-faults` | the testbench against 22 planted port faults and one allowed change |
 | `make check-floorplan-bad`, `make check-flow-bad` | the floorplan and flow checks against spoiled layouts |
