@@ -303,5 +303,7 @@ measured before and after on the same placement or in the next A0 run.
      - The drop at a waiter macro, 2.76% of 3%, would reach about 2.9% at
        900 MHz with the ECO's cells, on a grid frozen at A0.
      - minor
-     - Three times the M5 straps over the waiter macros.
-     - sign-off ``ir`` item of both configurations
+     - Three times the M5 straps over the waiter macros. The first run with
+       them read 3.02%, worst at the waiter macros, so the fix did not work
+       and the case stays open.
+     - sign-off ``ir`` item (``runs/a0_closure.rst``), open

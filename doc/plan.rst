@@ -736,7 +736,8 @@ reserved bands. The macros' supply bars on M4 are taken by the M5 straps over
 them. Over the four waiter macros those straps stand every 1.8 um instead of
 5.4 um, because the first pass's drop was worst at a waiter macro (2.76%)
 and the grid is frozen for B0, whose 4% faster clock and added cells would
-take that to about 2.9%.
+take that to about 2.9%. The first run with these straps read 3.02% at the
+waiter macros, so their supply path still needs a fix at A0.
 
 **IR drop.** The limit is 3% per rail. At the typical corner, where sign-off
 computes power and drop, that is 21 mV of 0.70 V, and we hold the estimate

@@ -25,6 +25,12 @@ frozen RTL                 clock tree    -0.0      -0.0      +9.2   n/r       n/
 frozen RTL, M2 at 50%      global route  -1.3      -2.3      +6.2   0         n/r  9,093      first_full_pass.rst
 frozen RTL                 sign-off      -4.3      -13.4     -10.8  n/r       1    9,093      first_full_pass.rst
 first ECO, hold 15 ps      ECO route     n/r       n/r       n/r    n/r       n/r  n/r        first_eco_attempt.rst
+rebuilt first pass         clock tree    +3.6      0         +2.2   n/r       n/r  9,054      closure_diagnosis.rst
+A0 closure                 clock tree    +20.5     0         +9.6   n/r       n/r  8,538      a0_closure.rst
+A0 closure                 global route  +20.1     0         +9.6   0         n/r  8,551      a0_closure.rst
+A0 closure                 detail route  n/r       n/r       n/r    0         0    8,551      a0_closure.rst
+A0 closure                 sign-off      -0.2      -0.2      +5.3   n/r       0    8,551      a0_closure.rst
+A0 closure, Vt swaps       ECO route     +11.9     0         +5.3   n/r       n/r  8,551      a0_closure.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
@@ -34,3 +40,7 @@ route, of the netlist before the second review, was stopped in its second
 pass with 20,478 violations left by the first. The sign-off row is the
 command's own timing with extracted parasitics and 5% OCV, and its DRC count
 is the detailed router's (one M4 spacing violation between the fill buffers).
+The A0 closure rows from the clock tree on repair setup to +20 ps, and its
+ECO row is the flow's extracted timing after the swaps, whose routing was
+stopped. The rebuilt first pass ran the first pass's clock tree script on a
+placement rebuilt for the closure diagnosis.
