@@ -10,6 +10,13 @@ beyond the A0 period, and denser M5 straps over the waiter macros. The
 stages ran from a clean checkout of commit ``0368f0b`` in a folder of
 their own, at 8 threads up to global routing and 12 for detailed routing.
 
+.. image:: a0_closure.png
+   :width: 60%
+
+The picture shows M2 to M7 of the final stage's GDS, drawn by ``make
+report-routed`` (``flow/gds_image.py``), in the colours of the first pass's
+record.
+
 Figures by stage
 ----------------
 
