@@ -202,18 +202,24 @@ proc buffer_port {bterm master} {
   set net [$bterm getNet]
   set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
   set buffer [odb::dbInst_create $block $master $name]
-  set port_net [odb::dbNet_create $block "${name}_port"]
   $buffer setLocation {*}[pin_location $bterm]
   $buffer setPlacementStatus PLACED
-  $bterm disconnect
-  $bterm connect $port_net
-  # An inner net that kept the input port's name would join the port again
-  # in the written netlist, so it is renamed.
+
+  # An input keeps its net, whose name the written netlist ties to the port,
+  # and its loads move to a net of their own behind the buffer.
   if {[$bterm getIoType] eq "INPUT"} {
-    $net rename "${name}_net"
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
+    set inner [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
   } else {
+    set port_net [odb::dbNet_create $block "${name}_port"]
+    $bterm disconnect
+    $bterm connect $port_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
   }

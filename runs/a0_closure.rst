@@ -98,8 +98,12 @@ The other fails were of our making:
 
 * structure: the scan stitch left each ``scan_in`` port's inner net with
   the port's name, so the netlist joined the two (16 nets with two drivers,
-  16 undriven hold buffer inputs). The stitch now renames that net, and
-  this run's final database still has the old names.
+  16 undriven hold buffer inputs). The stitch now leaves each input port
+  on its own net and gives the loads a new net behind the buffer, and this
+  run's final database still has the old names. A first fix that renamed
+  the inner net instead left the buffer's input undriven in the written
+  netlist, and the scan shift simulation in CI failed on it (x at every
+  chain output).
 * routing, electrical and slack: rows of ``signoff/pending`` for misses
   that no longer fail (M4 spacing, slew, port buffers, hold). They are
   removed.
