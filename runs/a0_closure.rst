@@ -168,7 +168,17 @@ Closure ECO
   report at 30%.
 * The fourth attempt swapped the LVT cells of the failing path to SLVT
   itself (``swapMaster``, 27 cells, setup +11.9 ps), but the swaps too left
-  60 nets without wires, and we stopped it before routing.
+  60 nets without wires, and we stopped it before routing. Routed for one
+  iteration, it met the same runaway (876,785 violations at 30% of the
+  iteration, 1,404,450 at 60%), and the router's warnings name nets that
+  the ECO never touched, such as the ``scan_en`` tree's::
+
+    Warning: marker bloat 4x width but could not find two grids to add marker cost
+      marker -- src: scan_en_tree_172
+        bbox = ( 26.748, 79.308 ) - ( 26.766, 79.344 ) on Layer M3
+
+  So the router finds violations on wires that it read from the database,
+  not on the ones it adds.
 
 So no closure ECO result exists. ``make eco`` stays as the stage that will
 close the last misses once incremental routing works, and the A0 database
