@@ -49,11 +49,20 @@ set macro_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_256x32} -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# The first pass's static IR drop was worst at a waiter macro, 2.76% of the
-# 3% limit, and B0 raises the clock 4% on a grid frozen at A0. Over the four
-# waiter macros the M5 straps are three times as dense, so that each M4
-# supply bar has more vias up to the M6 straps.
+# WAITER MACROS
+# Static IR drop is worst at the four waiter macros, which draw as much as
+# the larger SRAMs through eight short M4 bars, under the reserved M7 band
+# from 9.52 um: their current reaches M7 only at the strap pair at 5.2 um, to
+# which it runs along M6. On the A0 closure run's database, with its grid
+# rebuilt for each variant and sign-off's instance power, the VDD drop was
+# 2.69% with the core straps alone, 3.02% with M5 straps at 1.8 um over the
+# macros (which cut the core M5 straps that reached the M6 straps around
+# them), 2.59% adding M6 pairs at 2.7 um, and 2.26% (VSS 1.77%) with M6
+# pairs at 1.8 um (runs/ir_grid.rst). The M6 pairs over the macros are at
+# 1.8 um, as the M5 straps.
 define_pdn_grid -name waiter_sram -voltage_domains CORE -macro -cells {fakeram7_64x28} -halo $macro_halo
 add_pdn_stripe -grid waiter_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid waiter_sram -layer M6 -width 0.288 -spacing 0.612 -pitch 1.8 -offset 0.513
 add_pdn_connect -grid waiter_sram -layers {M4 M5}
 add_pdn_connect -grid waiter_sram -layers {M5 M6}
+add_pdn_connect -grid waiter_sram -layers {M6 M7} -cut_pitch 0.078
