@@ -116,13 +116,8 @@ parasitics before
 report_slack before
 
 # REPAIR
-# Fill cells stay out until routing is clean. Global routing records every
-# net that the repair and the legalizer touch from here on.
+# Fill cells stay out until routing is clean.
 remove_fillers
-if {!$repair_only} {
-  source flow/global_route.tcl
-  global_route -start_incremental
-}
 
 # The resizer's area limit keeps the growth, resized cells included, within
 # the budget of added cells.
@@ -138,25 +133,13 @@ if {$slvt_headroom < $moved_budget} {
   summary "SLVT barred, %.0f cells below the 35%% share" $slvt_headroom
 }
 
-# Sizing, Vt swaps, buffers and clones only. Pin swaps and buffer removal are
-# left out, so that every A0 cell keeps its connections, buffers and clones
-# aside.
-set frozen_logic {-skip_pin_swap -skip_buffer_removal}
-if {$repair_design} {
-  repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
-}
-
-set setup_arguments [list -setup -sequence $setup_sequence -setup_margin $setup_margin -max_utilization $max_utilization {*}$frozen_logic]
-set failing [sta::endpoint_violation_count max]
-if {$endpoint_limit ne "" && $failing > 0} {
-  lappend setup_arguments -repair_tns [expr {min(100.0, 100.0 * $endpoint_limit / $failing)}]
-}
-
-# With Vt swaps alone, the cells on each path that misses the margin are
-# swapped here from LVT to their SLVT twins, which keep every pin shape and
-# wire. The resizer's own swaps on the A0 closure run dropped the wires of
-# four nets around moves that it tried and undid.
-proc swap_vt_on_paths {margin} {
+# VT SWAPS
+# The cells on each path that misses the margin are swapped from LVT to
+# their SLVT twins, which keep every pin shape and wire, up to `limit`
+# cells. This comes first, before global routing starts to record changes:
+# its incremental mode drops the wires of every net on a swapped cell (60
+# nets for 27 swaps on the A0 closure run).
+proc swap_vt_on_paths {margin limit} {
   set swapped 0
   for {set pass 0} {$pass < 20} {incr pass} {
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
@@ -175,7 +158,7 @@ proc swap_vt_on_paths {margin} {
     dict for {name candidate} $candidates {
       lassign $candidate inst twin
       set master [[ord::get_db] findMaster $twin]
-      if {$master eq "NULL"} continue
+      if {$master eq "NULL" || $swapped >= $limit} continue
       $inst swapMaster $master
       incr swapped
     }
@@ -183,11 +166,37 @@ proc swap_vt_on_paths {margin} {
   summary "Vt swaps on failing paths: %d cells" $swapped
 }
 
-if {$setup_sequence eq "vt_swap"} {
-  swap_vt_on_paths $setup_margin
-} else {
+set vt_first [expr {"vt_swap" in [split $setup_sequence ,]}]
+set resizer_sequence [join [lsearch -all -inline -not -exact [split $setup_sequence ,] vt_swap] ,]
+if {$vt_first} {
+  swap_vt_on_paths $setup_margin [expr {max(0, int($slvt_headroom))}]
+  report_slack vt_swap
+}
+
+# Global routing records every net that the repair and the legalizer touch
+# from here on.
+if {!$repair_only} {
+  source flow/global_route.tcl
+  global_route -start_incremental
+}
+
+# Sizing, Vt swaps, buffers and clones only. Pin swaps and buffer removal are
+# left out, so that every A0 cell keeps its connections, buffers and clones
+# aside.
+set frozen_logic {-skip_pin_swap -skip_buffer_removal}
+if {$repair_design} {
+  repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
+}
+
+set setup_arguments [list -setup -sequence $resizer_sequence -setup_margin $setup_margin -max_utilization $max_utilization {*}$frozen_logic]
+set failing [sta::endpoint_violation_count max]
+if {$endpoint_limit ne "" && $failing > 0} {
+  lappend setup_arguments -repair_tns [expr {min(100.0, 100.0 * $endpoint_limit / $failing)}]
+}
+if {$resizer_sequence ne ""} {
   repair_timing {*}$setup_arguments
 }
+
 report_slack setup
 
 # Hold repair may add buffers up to the area limit, and in a trial round up
@@ -293,9 +302,28 @@ summary "nets rerouted: %d, %d of them for pin access" [dict size $rerouted] [di
 
 global_route -end_incremental
 
+# The detailed router takes a route guide as a net to route, and the
+# database keeps the guides of every net from the A0 routing. With them all,
+# it laid new tracks over every wired net. Only the rerouted nets keep their
+# guides.
+set kept_guides 0
+foreach net [$block getNets] {
+  if {[dict exists $rerouted [$net getName]]} {
+    incr kept_guides [llength [$net getGuides]]
+  } else {
+    $net clearGuides
+  }
+}
+
 # DETAILED ROUTING
-# The iterations are bounded (ECO_ROUTE_ITERATIONS), so that a round that does
-# not converge stops with its markers written out instead of running for hours.
+# The detailed router does not serve an ECO on this design yet. Its own
+# checker finds violations in the wires that it wrote itself (16 in one
+# 15 um square of the A0 closure run's database, straight from the routing
+# stage that ended with none), and on a routed database it chases them on
+# every net: 879,086 violations at 30% of its first iteration with 676
+# rerouted nets and every other net's guides cleared (runs/eco_routing.rst).
+# So a round that leaves a net to reroute stops here, unless ECO_ROUTE is 1,
+# which runs the router with bounded iterations for a trial.
 proc marker_count {path} {
   if {![file exists $path]} { error "detailed routing wrote no marker report $path" }
   set file [open $path]
@@ -306,7 +334,11 @@ proc marker_count {path} {
 
 # A repair that changes no pin shape (Vt swaps only) leaves nothing to
 # reroute, and the detailed router is not started.
-if {[dict size $rerouted]} {
+if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
+  write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+  error "[dict size $rerouted] nets need new wires, and ECO routing is off (ECO_ROUTE)"
+} elseif {[dict size $rerouted]} {
+  summary "guides: %d kept on the rerouted nets, every other net's cleared" $kept_guides
   set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
   detailed_route -output_drc $markers -droute_end_iter $route_iterations -verbose 1
   set violations [marker_count $markers]
@@ -316,7 +348,7 @@ if {[dict size $rerouted]} {
     error "ECO routing is not clean"
   }
 } else {
-  summary "routing: no net to reroute, detailed routing skipped"
+  summary "routing: no net to reroute, every A0 wire kept, detailed routing skipped"
 }
 
 # FILL AND SUPPLIES

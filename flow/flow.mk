@@ -3,12 +3,12 @@ FLOW_THREADS  = 8
 FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/akermanite_fq/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-# The A0 database is the final stage's result. The closure ECO (make eco)
-# is not part of it until its incremental routing works (runs/a0_closure.rst).
+# The A0 database is the result of the closure ECO (make eco) on the routed
+# database: Vt swaps only, which keep every wire (runs/eco_routing.rst).
 ECO_THREADS   = 8
-A0_VARIANT    = base
+A0_VARIANT    = eco
 A0_RESULTS    = $(FLOW_BUILD)/results/asap7/akermanite_fq/$(A0_VARIANT)
-A0_DB         = $(FLOW_BUILD)/final.odb
+A0_DB         = $(FLOW_BUILD)/eco.odb
 ECO_RESULTS   = $(FLOW_BUILD)/results/asap7/akermanite_fq/eco
 
 # The platform's list, which the command line replaces, and DFFHQx4, which has no scan twin.
@@ -264,12 +264,13 @@ report-routed: $(A0_DB)
 	klayout -zz -rd gds=$(A0_RESULTS)/6_final.gds -rd image=$(FLOW_BUILD)/routed.png -r flow/gds_image.py
 
 # CLOSURE ECO
-# Setup and hold repair with extracted parasitics on the routed database
+# Setup repair with extracted parasitics on the routed database
 # (eco/repair.tcl, which the B0 rounds share), as the ORFS variant eco, on
-# which the stock final steps run. At A0 it swaps Vt flavours alone. Every
-# swap and resize on the A0 closure run dropped the wires of the nets around
-# the cell, and the detailed router then ran away on them, so the result is
-# not yet the A0 database.
+# which the stock final steps run. At A0 it swaps LVT cells on the paths that
+# miss the margin for their SLVT twins, which keep every pin shape, so no net
+# is routed again. Hold is repaired with no margin, and a hold buffer would
+# stop the stage, since the detailed router does not serve an ECO on this
+# design (runs/eco_routing.rst).
 FLOW_ECO_INPUTS = eco/repair.tcl
 ORFS_ECO        = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 

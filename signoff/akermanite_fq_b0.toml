@@ -9,7 +9,7 @@ related_clocks = [["clk", "ctl_clk"]]
 # variant of the B0 folder, so that any round can be judged with -D round=round2.
 [vars]
 flow = "build/flow"
-a0_variant = "base"
+a0_variant = "eco"
 b0 = "build/b0"
 round = "round1"
 
