@@ -139,7 +139,24 @@ if {$slvt_headroom < $moved_budget} {
 # cells. This comes first, before global routing starts to record changes:
 # its incremental mode drops the wires of every net on a swapped cell (60
 # nets for 27 swaps on the A0 closure run).
+# A cell on a path with less hold slack than ECO_HOLD_GUARD at FF keeps its
+# Vt, since the swap speeds up that path too and hold buffers would need new
+# wires.
+proc hold_bound_cells {guard} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $guard] {
+    foreach pin [[$path path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq [sta::top_instance]} continue
+      set inst [sta::sta_to_db_inst $inst]
+      if {$inst ne "NULL"} { dict set found [$inst getName] 1 }
+    }
+  }
+  return $found
+}
+
 proc swap_vt_on_paths {margin limit} {
+  set ::hold_bound [hold_bound_cells [setting ECO_HOLD_GUARD 15]]
   set swapped 0
   for {set pass 0} {$pass < 20} {incr pass} {
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
@@ -147,10 +164,11 @@ proc swap_vt_on_paths {margin limit} {
     set candidates {}
     foreach path $paths {
       foreach pin [[$path path] pins] {
-        if {[sta::is_clock $pin] || [$pin instance] eq "NULL"} continue
+        if {[sta::is_clock $pin] || [$pin instance] in [list NULL [sta::top_instance]]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
         if {![regsub {_L$} [[$inst getMaster] getName] {_SL} twin]} continue
+        if {[dict exists $::hold_bound [$inst getName]]} continue
         dict set candidates [$inst getName] [list $inst $twin]
       }
     }
@@ -163,7 +181,7 @@ proc swap_vt_on_paths {margin limit} {
       incr swapped
     }
   }
-  summary "Vt swaps on failing paths: %d cells" $swapped
+  summary "Vt swaps on failing paths: %d cells, %d left alone for hold" $swapped [dict size $::hold_bound]
 }
 
 set vt_first [expr {"vt_swap" in [split $setup_sequence ,]}]
