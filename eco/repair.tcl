@@ -115,6 +115,18 @@ foreach net [$block getNets] {
 parasitics before
 report_slack before
 
+# Failing endpoints by register, with bit and entry numbers folded
+set classes {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set name [get_full_name [[$path path] pin]]
+  regsub {\$.*$} $name {} name
+  regsub -all {\[[0-9]+\]} $name {[*]} name
+  dict incr classes $name
+}
+foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $classes] {
+  summary "failing before: %d at %s" $count $name
+}
+
 # REPAIR
 # Fill cells stay out until routing is clean.
 remove_fillers
