@@ -44,16 +44,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# With both corners loaded, the SPEF is read for each of them.
-proc parasitics {name} {
+# The start's SPEF (ECO_SPEF, from its final report) is read for each
+# corner. Extraction in this session would order every wire of the database
+# and drop the detailed router's patches (the small RECT shapes that fill
+# end-of-line and minimum-area gaps): the GDS of the first B0 trial lacked
+# five of them, and a detailed router started on such wires finds
+# violations on every net (runs/eco_routing.rst). Vt swaps change no wire,
+# so the start's parasitics hold after the repair.
+proc parasitics {} {
   if {$::repair_only} {
     estimate_parasitics -placement
     return
   }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(OBJECTS_DIR)/$name.spef
+  if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
+    error "ECO_SPEF names no SPEF of the start database"
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
 
@@ -112,7 +119,7 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [lsort $pins]
 }
 
-parasitics before
+parasitics
 report_slack before
 
 # Failing endpoints by register, with bit and entry numbers folded

@@ -199,33 +199,99 @@ report-place: $(FLOW_DB)
 	klayout -zz -rd boxes=$(FLOW_BUILD)/placed.boxes -rd image=$(FLOW_BUILD)/placed.png -r flow/layout_image.py
 
 # HAND-OFF VIEWS
-# GDS, LEF and netlist come from one session, and the Liberty, SPEF and SDC
-# of each corner from a session of its own. The kit's extraction rules hold
-# one RC corner, so both SPEF files come from the same model.
+# GDS, LEF and netlist come from one session, and the Liberty, SPEF and
+# functional SDC of each corner from a session of its own. OpenSTA keeps every
+# constraint that it has read, so the shift SDC of a corner is written in a
+# further session on that corner's SPEF. The kit's extraction rules hold one
+# RC corner, so both SPEF files come from the same model.
 VIEW_DIR       = $(FLOW_BUILD)/views
 FLOW_FAST_LIBS = $(filter-out %FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*))) \
   $(foreach macro,fakeram7_64x28 fakeram7_64x256 fakeram7_256x32,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
 FLOW_LIBS_slow = $(FLOW_SLOW_LIBS)
 FLOW_LIBS_fast = $(FLOW_FAST_LIBS)
-VIEW_INPUTS    = $(A0_DB) flow/views.tcl constraints/func.sdc constraints/common.sdc
+VIEW_OPENROAD  = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/views.tcl
+view_files     = $(addprefix $(1)/akermanite_fq,.gds .lef _slow.lib _fast.lib _shift_slow.sdc _shift_fast.sdc)
+
+# The views of one database, from its folder, database, GDS and functional SDCs.
+define view_rules
+$(1)/akermanite_fq.gds: $(2)
+	@mkdir -p $$(@D)
+	cp $(3) $$@
+
+$(1)/akermanite_fq.lef: $(2) flow/views.tcl
+	@mkdir -p $$(@D)
+	VIEW_CORNER=none VIEW_DIR=$(1) FLOW_DB=$(2) FLOW_LIBS='$(FLOW_SLOW_LIBS)' $(VIEW_OPENROAD) \
+	  > $(1)/views_none.log 2>&1 || { tail -20 $(1)/views_none.log; exit 1; }
+	grep -q "^LEF: M7 obstructed outside" $(1)/views_none.log
+	test -s $(1)/akermanite_fq.v
+
+$(1)/akermanite_fq_%.lib: $(2) flow/views.tcl $(4) constraints/common.sdc
+	@mkdir -p $$(@D)
+	VIEW_CORNER=$$* VIEW_MODE=func VIEW_DIR=$(1) FLOW_DB=$(2) VIEW_SDC='$(4)' \
+	  FLOW_RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules FLOW_LIBS='$$(FLOW_LIBS_$$*)' $(VIEW_OPENROAD) \
+	  > $(1)/views_func_$$*.log 2>&1 || { tail -20 $(1)/views_func_$$*.log; exit 1; }
+	test -s $(1)/akermanite_fq_$$*.spef && test -s $(1)/akermanite_fq_func_$$*.sdc
+
+$(1)/akermanite_fq_shift_%.sdc: $(1)/akermanite_fq_%.lib constraints/shift.sdc constraints/common.sdc
+	VIEW_CORNER=$$* VIEW_MODE=shift VIEW_DIR=$(1) FLOW_DB=$(2) VIEW_SDC=constraints/shift.sdc \
+	  FLOW_LIBS='$$(FLOW_LIBS_$$*)' $(VIEW_OPENROAD) \
+	  > $(1)/views_shift_$$*.log 2>&1 || { tail -20 $(1)/views_shift_$$*.log; exit 1; }
+endef
+$(eval $(call view_rules,$(VIEW_DIR),$(A0_DB),$(A0_RESULTS)/6_final.gds,constraints/func.sdc))
 
 .PHONY: views
-views: $(VIEW_DIR)/akermanite_fq.lef $(VIEW_DIR)/akermanite_fq_slow.lib $(VIEW_DIR)/akermanite_fq_fast.lib
+views: $(call view_files,$(VIEW_DIR))
 
-$(VIEW_DIR)/akermanite_fq.lef: $(VIEW_INPUTS)
-	@mkdir -p $(@D)
-	cp $(A0_RESULTS)/6_final.gds $(VIEW_DIR)/akermanite_fq.gds
-	VIEW_CORNER=none VIEW_DIR=$(VIEW_DIR) FLOW_DB=$< $(FLOW_OPENROAD) -threads $(FLOW_THREADS) flow/views.tcl \
-	  > $(VIEW_DIR)/views_none.log 2>&1 || { tail -20 $(VIEW_DIR)/views_none.log; exit 1; }
-	grep -q "^LEF: M7 obstructed outside" $(VIEW_DIR)/views_none.log
-	test -s $(VIEW_DIR)/akermanite_fq.v
+# VIEW CHECK
+# Every view is read back in a fresh session and compared with the database.
+# LEF, netlist, GDS and both Liberty files share one session, and the SPEF
+# and SDC of each mode and corner get a session each on the linked netlist,
+# at most three at a time.
+VIEW_KIT_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x28 fakeram7_64x256 fakeram7_256x32,$(FLOW_PLATFORM)/lef/$(macro).lef)
+VIEW_CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 1 scripts/check_views.tcl
 
-$(VIEW_DIR)/akermanite_fq_%.lib: $(VIEW_INPUTS)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) FLOW_DB=$< FLOW_SDC=constraints/func.sdc FLOW_RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
-	  FLOW_LIBS='$(FLOW_LIBS_$*)' openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/views.tcl \
-	  > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
-	test -s $(VIEW_DIR)/akermanite_fq_$*.spef && test -s $(VIEW_DIR)/akermanite_fq_$*.sdc
+# The check of one view set, from its folder, database and functional SDCs.
+# It succeeds only with VIEWS CHECK PASS.
+define check_views
+rm -rf $(1)/checks; mkdir -p $(1)/checks; \
+for wave in "layout:slow func:slow func:fast" "shift:slow shift:fast"; do \
+  for part in $$wave; do \
+    mode=$${part%:*}; corner=$${part#*:}; \
+    if [ $$mode = shift ]; then sdc=constraints/shift.sdc; else sdc='$(3)'; fi; \
+    if [ $$corner = fast ]; then libs='$(FLOW_FAST_LIBS)'; else libs='$(FLOW_SLOW_LIBS)'; fi; \
+    VIEW_DIR=$(1) FLOW_DB=$(2) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC="$$sdc" FLOW_LIBS="$$libs" \
+      VIEW_KIT_LEFS='$(VIEW_KIT_LEFS)' $(VIEW_CHECK_OPENROAD) > $(1)/checks/$${mode}_$$corner.log 2>&1 & \
+  done; \
+  wait; \
+done; \
+status=0; \
+for log in $(1)/checks/*.log; do \
+  grep -h -E "^(PASS|FAIL|NOTE) " $$log; \
+  [ "$$(grep "^VIEWS CHECK" $$log | tail -1)" = "VIEWS CHECK PASS" ] || status=1; \
+  grep -q "^VIEWS CHECK" $$log || echo "FAIL $$(basename $$log .log): the session gave no verdict"; \
+done; \
+if [ $$status -eq 0 ]; then echo "VIEWS CHECK PASS"; else echo "VIEWS CHECK FAIL"; fi; \
+[ $$status -eq 0 ]
+endef
+
+.PHONY: check-views check-views-bad
+check-views: $(call view_files,$(VIEW_DIR))
+	@$(call check_views,$(VIEW_DIR),$(A0_DB),constraints/func.sdc)
+
+# A copy of the A0 views with planted faults and one view left out. Each
+# must be reported, and the check must fail.
+VIEW_BAD_DIR = $(VIEW_DIR)_bad
+
+check-views-bad: $(call view_files,$(VIEW_DIR)) tests/cases/views_bad.tcl
+	VIEW_DIR=$(VIEW_DIR) BAD_DIR=$(VIEW_BAD_DIR) openroad -no_init -no_splash -exit tests/cases/views_bad.tcl
+	! ( $(call check_views,$(VIEW_BAD_DIR),$(A0_DB),constraints/func.sdc) ) > $(VIEW_BAD_DIR)/check.log 2>&1
+	cat $(VIEW_BAD_DIR)/check.log
+	for item in lef_pins lef_m7 liberty_slow sdc_func_fast sdc_shift_slow netlist_instances; do \
+	  grep -q "^FAIL $$item:" $(VIEW_BAD_DIR)/check.log || { echo "not caught: $$item"; exit 1; }; \
+	done
+	grep -q "^VIEWS CHECK FAIL" $(VIEW_BAD_DIR)/check.log
 
 # ROUTED CHECKS
 # SLVT share, the M7 reservation, and clock insertion and skew at each
@@ -264,7 +330,7 @@ report-routed: $(A0_DB)
 	klayout -zz -rd gds=$(A0_RESULTS)/6_final.gds -rd image=$(FLOW_BUILD)/routed.png -r flow/gds_image.py
 
 # CLOSURE ECO
-# Setup repair with extracted parasitics on the routed database
+# Setup repair on the final database with the parasitics of its final report
 # (eco/repair.tcl, which the B0 rounds share), as the ORFS variant eco, on
 # which the stock final steps run. At A0 it swaps LVT cells on the paths that
 # miss the margin for their SLVT twins, which keep every pin shape, so no net
@@ -280,10 +346,11 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/global_route.stamp flow-inputs
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.odb
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/final.odb
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_ECO) ECO_START=$(CURDIR)/$(FLOW_BUILD)/routed.odb ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
+	$(ORFS_ECO) ECO_START=$(CURDIR)/$(FLOW_BUILD)/final.odb ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
+	  ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
 	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=vt_swap ECO_HOLD_MARGIN=0 \
 	  RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc

@@ -54,6 +54,21 @@ proc grid_shapes {block} {
   return [lsort $shapes]
 }
 
+# Signal and clock nets by name, with their pins and a print of the wire
+# (its encoding's entry count and its length).
+proc signal_wires {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    set wire [$net getWire]
+    set print [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire getLength]"}]
+    dict set nets [$net getName] [list [lsort $pins] $print]
+  }
+  return $nets
+}
+
 proc run_checks {} {
   set a0 [open_block $::env(ECO_A0_DB)]
   set b0 [open_block $::env(ECO_B0_DB)]
@@ -94,6 +109,27 @@ proc run_checks {} {
   }
   report macros [expr {[dict size $a0_macros] > 0 && ![llength $changed]}] \
     [format "%d macros in A0, %d changed %s" [dict size $a0_macros] [llength $changed] [lrange $changed 0 2]]
+
+  # SIGNAL WIRES
+  # A net whose pins are the same in both keeps its wire exactly. Vt swaps
+  # change no pin shape, and a session that orders the wires drops the
+  # detailed router's patches.
+  set a0_nets [signal_wires $a0]
+  set b0_nets [signal_wires $b0]
+  set kept 0
+  set rewired 0
+  set changed {}
+  dict for {name net} $a0_nets {
+    if {![dict exists $b0_nets $name]} continue
+    lassign $net pins print
+    lassign [dict get $b0_nets $name] b0_pins b0_print
+    if {$pins ne $b0_pins} { incr rewired; continue }
+    if {$print eq $b0_print} { incr kept; continue }
+    lappend changed $name
+  }
+  report signal_wires [expr {$kept > 0 && ![llength $changed]}] \
+    [format "%d nets with the same pins, %d of them with another wire %s; %d nets with other pins" \
+      [expr {$kept + [llength $changed]}] [llength $changed] [lrange $changed 0 2] $rewired]
 
   # POWER GRID
   set a0_shapes [grid_shapes $a0]

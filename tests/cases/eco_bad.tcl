@@ -25,6 +25,15 @@ foreach box [[lindex [[$block findNet VDD] getSWires] 0] getWires] {
   break
 }
 
+# The wire of one signal net removed.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set length [[$net getWire] length]
+  odb::dbWire_destroy [$net getWire]
+  puts "removed the wire of [$net getName] ($length entries)"
+  break
+}
+
 # Unconnected buffers of 3% of the present cell area, which is more than 2%
 # of the A0 cell area after any legal round.
 set area 0.0
