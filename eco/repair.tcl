@@ -353,14 +353,13 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTING
-# The detailed router does not serve an ECO on this design yet. Its own
-# checker finds violations in the wires that it wrote itself (16 in one
-# 15 um square of the A0 closure run's database, straight from the routing
-# stage that ended with none), and on a routed database it chases them on
-# every net: 879,086 violations at 30% of its first iteration with 676
-# rerouted nets and every other net's guides cleared (runs/eco_routing.rst).
-# So a round that leaves a net to reroute stops here, unless ECO_ROUTE is 1,
-# which runs the router with bounded iterations for a trial.
+# Every ECO that reached the detailed router on the A0 closure run had
+# extracted in its own session, which drops the router's patches, and the
+# router then ran away on every net (879,086 violations at 30% of its first
+# iteration). Whether it serves an ECO on unordered wires is not known yet
+# (runs/eco_routing.rst), so a round that leaves a net to reroute stops
+# here, unless ECO_ROUTE is 1, which runs the router with bounded iterations
+# for a trial.
 proc marker_count {path} {
   if {![file exists $path]} { error "detailed routing wrote no marker report $path" }
   set file [open $path]

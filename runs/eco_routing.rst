@@ -41,18 +41,55 @@ Two runs and one check, on the same database:
   own result (5_2_route.odb), whose log ends with "Number of violations =
   0", and the same 16 on the filled and renamed database.
 
-So the router's own checker does not read the wires that it wrote as it
-held them, and on a routed database it sets out to repair them on every
-net. Sign-off's DRC of the same layout (the GDS, with the kit's deck)
-passed. The cause inside the router was not found; the smallest stock
-block had too few wires to show it (40 rerouted nets converged).
+The cause was found on the first B0 trial (below): ``eco/repair.tcl``
+extracted parasitics in its own session, and OpenRCX orders every wire of
+the database that it extracts. The ordered wires lose the small RECT
+patches with which the detailed router fills end-of-line and minimum-area
+gaps. The DEF of the trial's result shows each net rewritten without them
+(net ``_002307_`` lost three patches, net ``scan_en_tree_55`` nineteen),
+and the detailed router, started on such wires, finds end-of-line and
+minimum-area violations on every net. The runaway of every ECO attempt on
+this database followed an extraction in the same session. The 16 markers
+that ``drt::check_drc`` reads in one square of the unordered routing result
+were not followed further; they are of the order of the router's own
+residue after its first iteration on that square.
+
+B0 trial
+--------
+
+Round 1's settings (Vt swaps with a 10 ps margin, hold guard 15 ps, hold
+margin 0) on the closure ECO's result at the B0 periods:
+
+.. code-block:: text
+
+    ECO before: setup WNS -31.8 ps, TNS -770.1 ps at SS, 131 failing endpoints; hold WNS 5.3 ps at FF
+    ECO failing before: 112 at u_lookup.g_entry[*].u_entry.addr[*]
+    ECO failing before: 13 at u_lookup.g_entry[*].u_entry.source[*]
+    ECO failing before: 3 at u_issue.ms_req_addr[*]
+    ECO Vt swaps on failing paths: 446 cells, 2413 left alone for hold
+    ECO vt_swap: setup WNS 10.6 ps, TNS 0.0 ps at SS, 0 failing endpoints; hold WNS 5.3 ps at FF
+    ECO SLVT share: 9.5% of 60656 cells (at most 35%)
+
+``signoff run`` of the B0 configuration on that trial passed equivalence
+(every point of the frozen logic), the frozen check (logic, pins, outline,
+clock tree) and the grid, and failed LVS: "5 wires, vias or pins of the
+database are missing from the GDS", all on M2 at scan flops, which are the
+dropped patches. The structure failure of that run (scan inputs unread,
+hold buffers undriven) is the one-off renaming of the closure run's
+database, which the flow's scripts no longer need.
 
 Decision
 --------
 
-The closure ECO and the B0 rounds repair by Vt swaps alone, which need no
-routing. ``eco/repair.tcl`` stops a round that leaves any net to reroute,
-unless ``ECO_ROUTE=1`` asks for a bounded trial of the router. Sizing,
-buffering and hold buffers after routing stay out of reach until the router
-serves an ECO on this design. Hold is repaired at the flow's stages before
-routing, with margin.
+* The ECO reads the start's SPEF, written by its final report, and never
+  extracts in its own session. Vt swaps change no wire, so those
+  parasitics hold for the repaired design, whose final report extracts it
+  again.
+* ``make check-eco`` compares the wire of every net whose pins are the same
+  in both databases (``signal_wires``); on the trial it counted 61,591 of
+  61,601 nets rewritten, and its planted case removes one wire.
+* The closure ECO and the B0 rounds repair by Vt swaps alone, and a round
+  that leaves a net to reroute stops, unless ``ECO_ROUTE=1`` asks for a
+  bounded trial of the router. Whether the router now serves an ECO on
+  unordered wires was not tried in this session, so sizing, buffering and
+  hold buffers after routing stay out of the rounds.
