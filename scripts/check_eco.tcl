@@ -55,7 +55,7 @@ proc grid_shapes {block} {
 }
 
 # Signal and clock nets by name, with their pins and a print of the wire
-# (its encoding's entry count and its length).
+# (the entry and shape counts of its encoding).
 proc signal_wires {block} {
   set nets {}
   foreach net [$block getNets] {
@@ -63,7 +63,7 @@ proc signal_wires {block} {
     set pins {}
     foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
     set wire [$net getWire]
-    set print [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire getLength]"}]
+    set print [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
     dict set nets [$net getName] [list [lsort $pins] $print]
   }
   return $nets
