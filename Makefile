@@ -39,9 +39,11 @@ signoff:
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/b0.log 2>&1 & b0=$$!; fi; \
 	$(MAKE) --no-print-directory check-floorplan FLOW_DB=$(FLOW_BUILD)/placed.odb || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(A0_DB) SCAN_BUILD=build/checks/scan_final || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
+	$(MAKE) --no-print-directory views-b0 check-views-b0 || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(B0_BUILD)/$(lastword $(B0_ROUNDS)).odb SCAN_BUILD=build/checks/scan_b0 || status=1; \
 	wait $$a0 || status=1; cat $(SIGNOFF_LOGS)/a0.log; \
 	if [ -n "$$b0" ]; then wait $$b0 || status=1; cat $(SIGNOFF_LOGS)/b0.log; else status=1; fi; \

@@ -63,7 +63,8 @@ check-eco: $(ECO_A0_DB) $(ECO_B0_DB)
 	[ $$status -eq 0 ] && [ "$$(grep '^ECO CHECK' $(ECO_CHECKS)/eco.log)" = "ECO CHECK PASS" ]
 
 # A copy of the B0 database with a moved macro, a removed strap, a removed
-# signal wire and added cells over the area limit. Each must be reported, and the check must fail.
+# signal wire and added cells over the area limit. Each must be reported,
+# and the check must fail.
 check-eco-bad: $(ECO_A0_DB) $(ECO_B0_DB) tests/cases/eco_bad.tcl
 	@mkdir -p $(ECO_CHECKS)
 	ECO_B0_DB=$(ECO_B0_DB) BAD_DB=$(ECO_CHECKS)/eco_bad.odb openroad -no_init -no_splash -exit -threads 1 tests/cases/eco_bad.tcl

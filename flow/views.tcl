@@ -1,6 +1,6 @@
-# One corner, or the corner-free views, in each session. With both corners
-# loaded the fast timing model takes the slow clock-to-output and hides hold
-# misses at the top.
+# One corner and mode, or the corner-free views, in each session. With both
+# corners loaded the fast timing model takes the slow clock-to-output and
+# hides hold misses at the top.
 foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
 read_db $::env(FLOW_DB)
 set out $::env(VIEW_DIR)
@@ -69,19 +69,29 @@ if {$::env(VIEW_CORNER) eq "none"} {
   puts "LEF: M7 obstructed outside [llength $bands] open bands"
 } else {
   # CORNER VIEWS
+  # The parasitics are read ahead of the SDC, so that the register which the
+  # port delays refer to is chosen from the extracted clock arrivals.
+  set corner $::env(VIEW_CORNER)
+  set mode $::env(VIEW_MODE)
+  if {$mode eq "func"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+    write_spef $out/${name}_$corner.spef
+  }
+  read_spef $out/${name}_$corner.spef
+
   # The hand-off SDC leaves out the driving cell and the output load, which
   # the top supplies. The model would otherwise count the driver into every arc.
-  set corner $::env(VIEW_CORNER)
   set ::hand_off 1
   set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-  write_spef $out/${name}_$corner.spef
-  read_spef $out/${name}_$corner.spef
-  write_sdc -no_timestamp $out/${name}_$corner.sdc
+  foreach sdc $::env(VIEW_SDC) { read_sdc $sdc }
+  write_sdc -no_timestamp $out/${name}_${mode}_$corner.sdc
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+
+  # The timing model is of the functional mode only.
+  if {$mode eq "func"} {
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+  }
 }
