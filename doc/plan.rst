@@ -329,10 +329,23 @@ macros gain the same time.
 
 The tree's leaf clusters hold at most 16 flops within 30 um. Clock gates
 drive small trees of their own behind them, which the tree builder's latency
-balancer matches to the free tree. The skew target is set from the routed
-design and recorded in the run records: the insertion of ``clk`` spreads
-124 ps at SS in the first pass's sign-off extraction, mostly between gated
-and free branches.
+balancer matches to the free tree. The first pass's ``clk`` insertion
+spread 124 ps at SS in sign-off's extraction, mostly between gated and free
+branches. With the leaf limits above, the A0 runs set these skew targets:
+
+* the mean insertions of the gated and the free registers of ``clk`` lie
+  within 15 ps of each other at SS,
+* ``clk`` arrivals at the registers spread at most 90 ps at SS and 50 ps at
+  FF,
+* the mean insertion of ``ctl_clk`` lies within 30 ps of that of ``clk``,
+  the skew allowance of the port budgets.
+
+The flow's clock reports print the first two at the clock tree and global
+routing, and ``make check-routed`` prints the spread at each corner on the
+final database and fails on the third. The lookup loop's own launch to
+capture skew (47 ps on the A0 closure run, from a gated register into the
+free entry array) is not bounded here; the closure ECO and the B0 rounds
+recover it by Vt swaps on the loop's data path.
 
 Nothing crosses between the domains as a one-cycle pulse, because a
 ``ctl_clk`` pulse spans two ``clk`` cycles and two toggles within one

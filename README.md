@@ -91,13 +91,14 @@ this machine with a detailed route running beside it.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route` | flow stages, each saving a database under `build/flow/` |
 | `make route`, `make final` | detailed routing, antenna repair and fill, then extraction, reports and GDS |
-| `make views` | hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner |
+| `make views`, `make views-b0` | hand-off views of A0 and of the last B0 round: GDS, LEF, netlist, and for each corner Liberty, SPEF and the SDC of each mode |
+| `make check-views`, `make check-views-b0`, `make check-views-bad` | each view read back into a fresh session and compared with its database, and the same against planted faults |
 | `make check-routed`, `make check-routed-bad` | SLVT share, empty M7 bands and clock insertion on the final database, and the same against planted faults |
 | `make report-place`, `make report-congestion`, `make report-routed` | pictures of the placement, the global-route congestion and the routed layout |
-| `make eco` | the closure ECO on the routed database (`eco/repair.tcl`); its incremental routing does not work yet |
-| `make b0`, `make check-eco`, `make check-eco-bad` | the B0 ECO rounds (`eco/roundN.tcl`) on the A0 database, and our check of added area, macros and grid against A0, also against planted faults |
+| `make eco` | the closure ECO on the final database (`eco/repair.tcl`), Vt swaps only; its result is the A0 database |
+| `make b0`, `make check-eco`, `make check-eco-bad` | the B0 ECO rounds (`eco/roundN.tcl`) on the A0 database, and our check of added area, macros, grid and untouched wires against A0, also against planted faults |
 | `make report-floorplan` | the floorplan picture |
-| `make signoff` | from a clean checkout: A0 to GDS with its views, the B0 rounds, `signoff run` on both configurations and our own checks (several hours) |
+| `make signoff` | from a clean checkout: A0 to GDS with its views, the B0 rounds and views, `signoff run` on both configurations and our own checks (several hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make model` | the two Murphi protocol models and their planted faults |
 | `make bench-faults` | the testbench against 22 planted port faults and one allowed change |
 | `make check-floorplan-bad`, `make check-flow-bad` | the floorplan and flow checks against spoiled layouts |
