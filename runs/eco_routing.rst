@@ -74,9 +74,13 @@ margin 0) on the closure ECO's result at the B0 periods:
 (every point of the frozen logic), the frozen check (logic, pins, outline,
 clock tree) and the grid, and failed LVS: "5 wires, vias or pins of the
 database are missing from the GDS", all on M2 at scan flops, which are the
-dropped patches. The structure failure of that run (scan inputs unread,
-hold buffers undriven) is the one-off renaming of the closure run's
-database, which the flow's scripts no longer need.
+dropped patches. Its routing check read what the detailed router had read on such wires:
+20,862 minimum-area markers on M2, 1,163 on M3 and 1,057 on M4, and 4,343
+corner-spacing markers on M3, among others. Its slack items passed at
+1.111 ns (36 of 36), and its IR drop read 3.11% on VDD at waiter macro 0,
+on the old grid, against 3.02% at A0. The structure failure of that run
+(scan inputs unread, hold buffers undriven) is the one-off renaming of the
+closure run's database, which the flow's scripts no longer need.
 
 Decision
 --------
