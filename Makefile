@@ -22,7 +22,7 @@ bench:
 # configurations side by side, in both modes at both corners, and our own
 # checks cover what it does not measure. Every part runs, and the target
 # fails if any fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_JOBS  = 6
+SIGNOFF_JOBS  = 5
 SIGNOFF_FLAGS =
 SIGNOFF_LOGS  = build/signoff_logs
 

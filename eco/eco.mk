@@ -5,7 +5,7 @@
 # name under B0_BUILD, where signoff/akermanite_fq_b0.toml finds it, and gets
 # the stock final steps.
 B0_BUILD     = build/b0
-B0_THREADS   = 8
+B0_THREADS   = 4
 B0_START     = $(A0_DB)
 B0_SDCS      = constraints/b0/periods.sdc flow/akermanite_fq.sdc
 B0_SDC_FILES = $(B0_SDCS) constraints/func.sdc constraints/common.sdc
