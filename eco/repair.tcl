@@ -210,6 +210,49 @@ if {$vt_first} {
   report_slack vt_swap
 }
 
+# HOLD AT MACRO INPUTS
+# Each SRAM is clocked through a line of buffers of its own
+# (flow/cts_repair.tcl). Where an input of the macro misses hold, that line
+# takes the SLVT twins of its buffers, which keep every wire and bring the
+# macro's clock earlier (11.5 ps at FF on the upper fill buffer of A0 run 2).
+# The swap is undone if setup into the macro falls below the margin.
+proc lead_macro_clocks {margin} {
+  set macros {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set inst [[[$path path] pin] instance]
+    if {$inst eq "NULL" || $inst eq [sta::top_instance]} continue
+    set inst [sta::sta_to_db_inst $inst]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
+  }
+  dict for {name inst} $macros {
+    set base [string map {\\ {} [ _ ] _ . _} $name]
+    set swapped {}
+    foreach buffer [$::block getInsts] {
+      if {![string match ${base}_clock_buffer* [$buffer getName]]} continue
+      set master [[$buffer getMaster] getName]
+      if {![regsub {_L$} $master {_SL} twin]} continue
+      $buffer swapMaster [[ord::get_db] findMaster $twin]
+      lappend swapped [list $buffer $master]
+    }
+    set cell [get_cells $name]
+    set hold 1e30
+    set setup 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+    }
+    if {$setup < $margin} {
+      foreach pair $swapped { [lindex $pair 0] swapMaster [[ord::get_db] findMaster [lindex $pair 1]] }
+      summary "macro clock of %s kept: setup into it would be %.1f ps" $name $setup
+    } else {
+      summary "macro clock of %s led by %d SLVT buffers: inputs hold %.1f ps, setup %.1f ps" $name [llength $swapped] \
+        $hold $setup
+    }
+  }
+}
+
+lead_macro_clocks $setup_margin
+
 # Global routing records every net that the repair and the legalizer touch
 # from here on.
 if {!$repair_only} {
