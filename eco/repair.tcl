@@ -253,6 +253,45 @@ proc lead_macro_clocks {margin} {
 
 lead_macro_clocks $setup_margin
 
+# SLEW BY VT
+# A net whose loads see more than 95% of the library's 320 ps slew limit
+# takes the SLVT twin of its driver, whose stronger output keeps the wire.
+# After A0 run 2's routing, sign-off read 331 ps on 27 loads of one
+# 91-load net that design repair had left 20% inside the limit at global
+# routing.
+proc repair_slew_by_vt {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [lindex [get_pins -quiet $name] 0]
+    if {$pin eq "" || [$pin instance] in [list NULL [sta::top_instance]]} continue
+    set net [lindex [get_nets -quiet -of_objects $pin] 0]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      if {[$driver instance] in [list NULL [sta::top_instance]]} continue
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {$inst ne "NULL"} { dict set drivers [$inst getName] $inst }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    if {![regsub {_L$} [[$inst getMaster] getName] {_SL} twin]} {
+      summary "slew: driver %s (%s) has no faster twin" $name [[$inst getMaster] getName]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  }
+  summary "slew: %d drivers of nets over %.0f ps swapped to SLVT, %d pins left over the limit" $swapped $limit \
+    [sta::max_slew_violation_count]
+}
+
+repair_slew_by_vt [expr {0.95 * 320}]
+
 # Global routing records every net that the repair and the legalizer touch
 # from here on.
 if {!$repair_only} {
