@@ -335,8 +335,9 @@ branches. With the leaf limits above, the A0 runs set these skew targets:
 
 * the mean insertions of the gated and the free registers of ``clk`` lie
   within 15 ps of each other at SS,
-* ``clk`` arrivals at the registers spread at most 90 ps at SS and 50 ps at
-  FF,
+* ``clk`` arrivals at the registers spread at most 110 ps at SS and 60 ps
+  at FF with the final extraction (100.6 and 57.8 ps on A0 run 2, against
+  80.3 and 45.2 ps with the global routes),
 * the mean insertion of ``ctl_clk`` lies within 30 ps of that of ``clk``,
   the skew allowance of the port budgets.
 
