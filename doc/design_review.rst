@@ -303,7 +303,28 @@ measured before and after on the same placement or in the next A0 run.
      - The drop at a waiter macro, 2.76% of 3%, would reach about 2.9% at
        900 MHz with the ECO's cells, on a grid frozen at A0.
      - minor
-     - Three times the M5 straps over the waiter macros. The first run with
-       them read 3.02%, worst at the waiter macros, so the fix did not work
-       and the case stays open.
-     - sign-off ``ir`` item (``runs/a0_closure.rst``), open
+     - Three times the M5 straps over the waiter macros read 3.02% on the
+       next run, since they cut the core M5 straps that had reached the M6
+       straps around the macros. The macros lie under a reserved M7 band,
+       so their current runs along M6 to the M7 straps at 5.2 um. M6 pairs
+       at 1.8 um over them were chosen from grid variants solved on that
+       run's database, and A0 run 2 read 2.26% on VDD and 1.77% on VSS.
+     - sign-off ``ir`` item (``runs/ir_grid.rst``, ``runs/a0_run2.rst``)
+   * - C7
+     - The plan's ECO rounds size, buffer and swap Vt on the routed
+       database and reroute the touched nets. Every such round on the
+       A0 closure run ran away in detailed routing, because the ECO session
+       extracted its own parasitics, which orders every wire and drops the
+       detailed router's patches (20,862 minimum-area markers on M2 in
+       sign-off's routing check of one trial). Vt swaps made after global
+       routing's incremental mode had started also lost the wires of the
+       swapped cells' nets.
+     - serious
+     - The closure ECO and the B0 rounds read the start's SPEF and repair
+       by Vt swaps made before incremental routing starts, which keep every
+       wire. A macro input that misses hold takes its clock earlier through
+       SLVT buffers on the macro's own clock line. A round that would need
+       new wires stops. Sizing and buffering after routing are out of the
+       rounds until the router is shown to serve an ECO on this design.
+     - ``make check-eco`` (``signal_wires``, seen to fail on the trial that
+       extracted and on a planted removed wire), ``runs/eco_routing.rst``

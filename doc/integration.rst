@@ -238,3 +238,29 @@ What the block expects of the tag pipeline
 The data banks receive one 512-bit line per ``db_wr`` transfer, in the
 order the lines arrived. Holding ``db_wr_ready`` low stalls the drain but
 loses nothing, and the notices and wake-ups of the lines behind it wait.
+
+Databases and views
+-------------------
+
+Two databases are delivered. A0 runs at 865 MHz and B0 at 900 MHz, and B0
+is A0 after timing ECO rounds that swap cells for their SLVT twins. The two
+have the same logic, pins, outline, macros, power grid, clock tree and
+wires, so the chip's floorplan and grid serve both. Only the cell masters,
+and so the timing, power and drop, differ.
+
+=========  =================================  ==========================
+database   rebuilt by                         views in
+=========  =================================  ==========================
+A0         ``make eco views``                 ``build/flow/views``
+B0         ``make b0 views-b0``               ``build/b0/views``
+=========  =================================  ==========================
+
+Each view set holds the GDS, the LEF, the netlist, and for each corner the
+Liberty timing model, the SPEF and the SDC of each mode (``func`` and
+``shift``). ``make check-views`` and ``make check-views-b0`` read each view
+back into a fresh session and compare it with its database. The Liberty
+models cover the functional mode only. They rest on the SRAMs'
+typical-only timing with a 10% derate, so every path through an SRAM is an
+estimate. The hand-off SDC leaves out the driving cells and output loads,
+which the chip supplies. The kit's extraction rules hold one RC corner, so
+both SPEF files come from the same model.

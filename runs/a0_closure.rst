@@ -204,3 +204,8 @@ Open after this run
   netlist after the scan_en rename), B0 rounds, and ``make signoff`` from a
   clean checkout in one go.
 
+
+Each of these was taken up afterwards: the grid in ``runs/ir_grid.rst``,
+the ECO routing in ``runs/eco_routing.rst`` (the ECO session's own
+extraction had dropped the router's patches), and the rest in A0 run 2
+(``runs/a0_run2.rst``) and the B0 rounds (``runs/b0_rounds.rst``).

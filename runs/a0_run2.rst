@@ -69,3 +69,52 @@ one endpoint, the fill data register into the upper fill buffer::
 The upper fill buffer is clocked 183 ps after the clock edge at FF, 17 ps
 later than the lead aims at, and the data reaches its pin through a
 13.9 ps wire.
+
+Closure ECO
+-----------
+
+``make eco`` ran ``eco/repair.tcl`` on the final database with the final
+report's SPEF. Vt swaps on the 15 failing paths, the lead of the upper
+fill buffer's clock line and the slew swap took every miss away with no
+wire changed:
+
+.. code-block:: text
+
+    ECO Vt swaps on failing paths: 157 cells, 2634 left alone for hold
+    ECO vt_swap: setup WNS 16.4 ps, TNS 0.0 ps at SS, 0 failing endpoints; hold WNS -3.0 ps at FF
+    ECO macro clock of u_fill.u_line_high.u_macro led by 6 SLVT buffers: inputs hold 8.5 ps, setup 37.8 ps
+    ECO slew: 1 drivers of nets over 304 ps swapped to SLVT, 0 pins left over the limit
+    ECO setup: setup WNS 16.5 ps, TNS 0.0 ps at SS, 0 failing endpoints; hold WNS 3.9 ps at FF
+    ECO cells: 0 added, 0.0 um2, 0.00% of the A0 cell area (under 2%); 164 resized
+    ECO nets rerouted: 0, 0 of them for pin access
+
+The slew swap came after the first sign-off run (below); the other lines
+are the same in both runs of the stage.
+
+The first attempt repaired the hold miss with one buffer, which needed two
+nets routed again, and stopped there as it should. A trial of the router
+on those two nets with every other wire unordered (``ECO_ROUTE=1``) ran
+its first iteration with no violation up to 20%, and then stopped with
+DRT-1231 on a scan enable pin that the ECO had not touched
+(``u_throttle.g_source[8].average[29]$_DFF_P_/SE`` has no access point).
+That is the trap that the tool notes describe; destroying such nets' wires
+too and routing again was not tried, and the clock line lead took the
+hold miss away instead.
+
+The first sign-off run of this database, before the slew swap, ended
+SIGNOFF FAIL with 24 checks passed, among them DRC (with the new grid),
+LVS, equivalence, gate simulation and routing. It failed on slew only,
+besides the two pending rows that had become stale:
+
+.. code-block:: text
+
+    FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 27 pins over; worst _065851_/A2 0.331 ns (at most 0.32), _065755_/A2 0.331 ns (at most 0.32)
+    PASS  drc          3 of 3 items passed
+    ir drop/VDD: 2.2649 % (at most 3), 15.9 mV at u_waiters.g_bank[3].u_sram.u_macro (9.475, 58.32)
+    ir drop/VSS: 1.7713 % (at most 3), 12.4 mV at u_waiters.g_bank[2].u_sram.u_macro (9.475, 66.096)
+    figures: power_mw=54.955 setup_slack_ns=0.016521 hold_slack_ns=0.003866 cell_area_um2=8573.2
+
+The 27 pins are loads of one net (``net8441``, 91 loads) driven by a
+BUFx5, which design repair had left 20% inside the limit at global
+routing. The ECO now swaps such a driver for its SLVT twin.

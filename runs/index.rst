@@ -31,6 +31,15 @@ A0 closure                 global route  +20.1     0         +9.6   0         n/
 A0 closure                 detail route  n/r       n/r       n/r    0         0    8,551      a0_closure.rst
 A0 closure                 sign-off      -0.2      -0.2      +5.3   n/r       0    8,551      a0_closure.rst
 A0 closure, Vt swaps       ECO route     +11.9     0         +5.3   n/r       n/r  8,551      a0_closure.rst
+A0 closure, 338 hold bufs  ECO route     n/r       n/r       n/r    n/r       n/r  n/r        eco_routing.rst
+B0 trial on closure run    ECO           +10.6     0         +5.3   n/r       n/r  8,551      eco_routing.rst
+B0 trial on closure run    sign-off      n/r       n/r       n/r    n/r       n/r  8,551      eco_routing.rst
+A0 run 2                   clock tree    +20.9     0         +9.5   n/r       n/r  8,564      a0_run2.rst
+A0 run 2                   global route  +19.5     0         +10.0  0         n/r  8,573      a0_run2.rst
+A0 run 2                   detail route  n/r       n/r       n/r    0         0    8,573      a0_run2.rst
+A0 run 2                   final stage   -9.6      -34.8     -3.0   n/r       n/r  8,573      a0_run2.rst
+A0 run 2, closure ECO      sign-off 1    +16.5     0         +3.9   n/r       0    8,573      a0_run2.rst
+INDEX_ROWS
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
@@ -44,3 +53,11 @@ The A0 closure rows from the clock tree on repair setup to +20 ps, and its
 ECO row is the flow's extracted timing after the swaps, whose routing was
 stopped. The rebuilt first pass ran the first pass's clock tree script on a
 placement rebuilt for the closure diagnosis.
+
+The B0 rows are timed at 1.111 ns. The B0 trial ran round 1's settings on
+the A0 closure run's database; its sign-off passed setup but not LVS and
+routing, since its session had dropped the router's patches. The row with
+338 hold buffers was stopped at 30% of the router's first iteration with
+879,086 violations. A0 run 2's final stage row is the ECO's own timing of
+the final database with the final report's parasitics, and its sign-off 1
+row is the first sign-off run, which failed on slew.
