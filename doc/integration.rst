@@ -146,10 +146,22 @@ The supply pins are the block's M9 straps, VDD and VSS, each 1.6 um wide
 and vertical, a pair every 10.8 um across the block. The chip's grid must
 connect to every strap. Sign-off holds the block's own static drop within 3%
 of the supply per rail, measured from these pins with the macro powers of
-3.5 mW for each 64x256, 1.2 mW for each 256x32 and 0.6 mW for each 64x28. Our
-estimate is about 1.2%, on about 34 mW. The drop in the chip's grid up to our
-M9 pins adds to the block's, so the chip must keep its own share within what
-is left of its total limit after the block's figure.
+3.5 mW for each 64x256, 1.2 mW for each 256x32 and 0.6 mW for each 64x28,
+and the workload's activity for the cells. The drop is worst at the four
+waiter macros, which lie under a reserved M7 band and take their current
+along M6 from the M7 straps beside them.
+
+=========  ==========  ==========  ========  ===========
+database   clock       power       VDD drop  VSS drop
+=========  ==========  ==========  ========  ===========
+A0         1.156 ns    55.0 mW     2.26%     1.77%
+B0         1.111 ns    56.5 mW     2.33%     1.82%
+=========  ==========  ==========  ========  ===========
+
+These are sign-off's estimates on A0 run 2 and B0 round 1. The drop in the
+chip's grid up to our M9 pins adds to the block's, so the chip must keep its
+own share within what is left of its total limit after the block's
+figure.
 
 Scan
 ----

@@ -118,3 +118,44 @@ besides the two pending rows that had become stale:
 The 27 pins are loads of one net (``net8441``, 91 loads) driven by a
 BUFx5, which design repair had left 20% inside the limit at global
 routing. The ECO now swaps such a driver for its SLVT twin.
+
+Sign-off
+--------
+
+The second sign-off run, with the slew swap, is the A0 result:
+
+.. code-block:: text
+
+    SIGNOFF PASS akermanite_fq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS 0.016521 ns, u_lookup.demand_addr[22]$_DFF_P_/QN to u_lookup.g_entry[20].u_entry.addr[13]$_DFFE_PP_/D
+    slack hold/func/FF 0.003866 ns, u_fill.group0_req[0][26]$_DFFE_PP_/QN to u_fill.group1_addr[4]$_DFF_P_/SI
+    electrical slew/func/FF 0 pins over; worst _065851_/A2 0.3171 ns (at most 0.32)
+    ir drop/VDD 2.2649 % (at most 3), 15.9 mV at u_waiters.g_bank[3].u_sram.u_macro
+    equiv registers 8898 of 8898 registers' next states proved equal to the synthesised netlist
+    power total 54.95 mW on the run test=workload, mode func, corner TT
+
+The lock check was not applicable in the clone, which has no locked copy
+beside it, and the record check wrote ``runs/signoff.csv`` (``--record``)
+instead of comparing. Equivalence proved every point, where the closure
+run had left 44 to random cycles.
+
+Our own checks in ``make signoff`` all passed: the floorplan check on the
+placed database, ``check-routed`` at both corners (SLVT 8.8%, no M7 wire in
+a band, ``ctl_clk`` 25.9 ps after ``clk`` at SS and 8.1 ps at FF), the
+reset X-check, the scan shift of the final netlists of A0 and B0, the views
+of A0 and B0 read back (``VIEWS CHECK PASS`` for each: netlist ports,
+instances and connectivity, LEF size, pins and M7 obstructions, GDS top
+cell and box, both Liberty models, both SPEF files and the SDC of each mode
+at each corner) and ``check-eco`` (0 cells added, macros and grid unchanged,
+61,934 nets with the same wires).
+
+Open and weak points of this result:
+
+* The slew margin is thin on ``net8441``: 0.315 ns at SS and 0.317 ns at
+  FF against 0.32 ns, after its driver's swap. Its wire dominates, and only
+  a new route or a buffer would widen the margin.
+* Hold at FF has 3.9 ps, on a scan path.
+* The detailed router does not serve an ECO yet (DRT-1231 above), so the
+  ECO can only swap Vt.
+* ``make signoff`` ran three times on the routed database before this
+  result; it was not run again in one go.

@@ -47,3 +47,32 @@ FF, then hold repair with no margin, which found nothing to repair:
     ECO moved: 0 instances, 0.00% of 60963 (under 5%)
     ECO SLVT share: 9.8% of 60963 cells (at most 35%)
     ECO nets rerouted: 0, 0 of them for pin access
+
+``signoff run`` of the B0 configuration on round 1, beside A0's in the
+same ``make signoff``:
+
+.. code-block:: text
+
+    SIGNOFF PASS akermanite_fq_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS 0.010805 ns, u_lookup.demand_addr[20]$_DFF_P_/QN to u_lookup.g_entry[25].u_entry.source[0]$_DFFE_PP_/D
+    slack hold/func/FF 0.003866 ns, u_fill.group0_req[0][26]$_DFFE_PP_/QN to u_fill.group1_addr[4]$_DFF_P_/SI
+    frozen logic 0 changes, pins 0 changes, outline 0 changes, clock_tree 0 changes
+    goals cells_moved_pct 0 (at most 5)
+    ir drop/VDD 2.3334 % (at most 3), 16.3 mV at u_waiters.g_bank[3].u_sram.u_macro
+    power total 56.54 mW on the run test=workload, mode func, corner TT
+    equiv registers 8898 of 8898 registers' next states proved equal to the synthesised netlist
+
+``make check-eco`` passed (0 cells added, 0.00% of the A0 cell area of
+8,573.2 um2, macros and grid unchanged, 61,934 nets with the same wires),
+and so did the scan shift of the B0 netlist and ``make check-views-b0``.
+
+=====  =========  =========  ==========  =====  ===========  =======  ============
+round  WNS SS     TNS SS     hold FF     SLVT   cells added  moved    verdict
+=====  =========  =========  ==========  =====  ===========  =======  ============
+start  -27.2 ps   -3,522 ps  +3.9 ps     8.8%   n/a          n/a      n/a
+1      +10.8 ps   0          +3.9 ps     9.8%   0 (0.00%)    0 (0%)   SIGNOFF PASS
+=====  =========  =========  ==========  =====  ===========  =======  ============
+
+The start row is the round's own timing of the A0 database at 1.111 ns;
+the round 1 row is sign-off's. One round met the target, so no second
+round was written.

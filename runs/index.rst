@@ -39,7 +39,9 @@ A0 run 2                   global route  +19.5     0         +10.0  0         n/
 A0 run 2                   detail route  n/r       n/r       n/r    0         0    8,573      a0_run2.rst
 A0 run 2                   final stage   -9.6      -34.8     -3.0   n/r       n/r  8,573      a0_run2.rst
 A0 run 2, closure ECO      sign-off 1    +16.5     0         +3.9   n/r       0    8,573      a0_run2.rst
-INDEX_ROWS
+A0 run 2, closure ECO      sign-off      +16.5     0         +3.9   n/r       0    8,573      a0_run2.rst
+B0 round 1                 ECO           +10.8     0         +3.9   n/r       n/r  8,573      b0_rounds.rst
+B0 round 1                 sign-off      +10.8     0         +3.9   n/r       0    8,573      b0_rounds.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
@@ -60,4 +62,5 @@ routing, since its session had dropped the router's patches. The row with
 338 hold buffers was stopped at 30% of the router's first iteration with
 879,086 violations. A0 run 2's final stage row is the ECO's own timing of
 the final database with the final report's parasitics, and its sign-off 1
-row is the first sign-off run, which failed on slew.
+row is the first sign-off run, which failed on slew. Its sign-off row and
+B0 round 1's sign-off row are the runs that passed (SIGNOFF PASS).

@@ -13,55 +13,65 @@ entries and ten SRAM macros.
 The floorplan picture is written by `make report-floorplan`
 (`flow/floorplan_image.py`) from the A0 closure run's placement.
 
-The block is **not signed off**. The A0 closure run took the frozen RTL
-(commit `cb2a37f`, see "RTL freeze" in `doc/plan.rst`) to GDS with every fix
-of the closure diagnosis, and the full `signoff` run on it passed 23 checks,
-among them DRC, LVS, equivalence, gate simulation, hold in both modes at
-every corner, slew, capacitance and the port buffers. Two misses remain in
-`signoff/pending`: static IR drop of 3.02% against 3% at the waiter macros,
-and setup -0.2 ps on one endpoint. The closure ECO that would swap that
-path's Vt could not be routed: every swap dropped the wires around the cell,
-and the detailed router ran away on them (`runs/a0_closure.rst`). B0 has its
-configuration, round script and own check, and no round has run. `make
-signoff` has not been run from a clean checkout in one go: the stages ran one
-by one, as the run record says.
+The block is **signed off** for both steppings. From a clean clone, `make
+route` at commit `fbb28d7` and then `make signoff SIGNOFF_FLAGS=--record` at
+commit `b40d1ae` (whose stage inputs up to routing are unchanged) gave
+**SIGNOFF PASS** for `akermanite_fq` (A0, 865 MHz, 27 checks passed) and
+for `akermanite_fq_b0` (B0, 900 MHz, 28 passed), and every one of our own
+checks in that target passed. The A0 database is A0 run 2's routed design
+after the closure ECO, which swapped 164 cells for their SLVT twins with
+every wire kept (`runs/a0_run2.rst`); B0 is one ECO round on it, 601 more
+swaps, no cell added or moved (`runs/b0_rounds.rst`). `signoff/pending` is
+empty. `make signoff` was started three times on the routed database before
+it passed, as the run record says, and not run again in one go afterwards.
+The lock check was not applicable in that clone, which has no locked copy
+beside it; `signoff lock` passes in the working checkout. `signoff run --release` has not been run on
+this result.
 
 ## Targets and results
 
-A0 figures are from the A0 closure run (`runs/a0_closure.rst`): the frozen
-RTL of commit `cb2a37f` through the flow scripts of commit `0368f0b`, timed
-by `signoff run` (SS, 5% OCV, extracted parasitics).
-The B0 column is empty because no B0 round has run.
+A0 figures are from A0 run 2 (`runs/a0_run2.rst`): the frozen RTL of
+commit `cb2a37f` through the flow of commit `fbb28d7` to routing and of
+commit `b40d1ae` from the final stage on, in a clean clone, timed by `signoff
+run` (SS, 5% OCV, extracted parasitics). B0 figures are from round 1 on
+that database (`runs/b0_rounds.rst`), in the same clone.
 
 | target | specification | A0, 865 MHz | B0, 900 MHz |
 |---|---|---|---|
-| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup -0.2 ps on 1 of 18,685 endpoints (the lookup loop); open | not run |
-| hold | 8 ps uncertainty, met at FF | +5.3 ps (func and shift, FF) | not run |
-| control clock | half the core clock, synchronous | no miss on ctl_clk paths; insertion means 10.0 ps apart at SS, -0.7 ps at FF (flow, global route) | not run |
-| clock skew | set from the routed design | clk register arrivals spread 64.4 ps at SS, 37.5 ps at FF; gated and free means 8 ps apart (flow, global route) | tree frozen |
-| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner | not run |
-| scan shift | 100 MHz, full scan, 16 chains | 8,898 scan flops; shift simulation passes through all chains of the placed netlist | not run |
-| outline | 1.3 to 1 at 52%, die 26,100 to 26,650 um2 | die 143.424 x 185.76 um (26,642 um2), 51.7% at floorplan, 53.2% after routing | frozen |
+| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup +16.5 ps | setup +10.8 ps |
+| hold | 8 ps uncertainty, met at FF | +3.9 ps (func and shift, FF) | +3.9 ps (func and shift, FF) |
+| control clock | half the core clock, synchronous | no miss on ctl_clk paths; mean insertion 25.9 ps after clk's at SS, 8.1 ps at FF (final extraction) | tree frozen |
+| clock skew | targets in `doc/plan.rst` | clk register arrivals spread 100.6 ps at SS, 57.8 ps at FF (final extraction); gated and free means 2.5 ps apart at SS (flow, global route) | tree frozen |
+| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner (worst slew 0.317 ns at FF against 0.32) | pass (worst slew 0.317 ns at FF) |
+| scan shift | 100 MHz, full scan, 16 chains | 8,898 scan flops; shift simulation passes through all chains of the final netlist | passes on the B0 netlist |
+| outline | 1.3 to 1 at 52%, die 26,100 to 26,650 um2 | die 143.424 x 185.76 um (26,642 um2), 51.9% at floorplan, 53.3% after routing | frozen |
 | pins | tp_ and db_ west, ms_ east, control south | floorplan check passes | frozen |
-| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width; detailed routing 0 violations | frozen |
-| SLVT share | at most 35% of cells | 8.7% | not run |
-| static IR drop | 3% per rail | 3.02% VDD at a waiter macro (estimate: SRAM power from the specification's figures); open | not run |
-| power | | 54.9 mW on the workload (estimate) | not run |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on the 57 windows the command drew) | not run |
-| cells | about 50,000 | 58,630 synthesized, 60,656 placed and routed, 2,153 of them hold buffers | added under 2% |
+| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band; detailed routing 0 violations | frozen, every wire kept |
+| SLVT share | at most 35% of cells | 8.8% | 9.8% |
+| static IR drop | 3% per rail | 2.26% VDD, 1.77% VSS, at the waiter macros (estimate: SRAM power from the specification's figures) | 2.33% VDD, 1.82% VSS (estimate) |
+| power | | 55.0 mW on the workload (estimate) | 56.5 mW on the workload at 900 MHz (estimate) |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the windows the command drew) | pass |
+| cells | about 50,000 | 58,630 synthesized, 60,963 placed and routed, 2,514 of them hold buffers | no cell added, 601 swapped (0.00% added area, 0% moved) |
 | demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | same RTL |
 | prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | same RTL |
 | fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: IR drop and setup open; the other fails were stale pending rows, scan input net names (fixed in the scripts since) and the record file | not run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those figures are estimates, and so are the power and IR drop,
 which take the SRAM powers from the specification's figures.
 
-Equivalence of the final netlist with the RTL leaves 44 of 28,499 compare
-points to the command's 20,000 random cycles. Each is bit 5 of a 6-bit entry
-number, always 0 with 32 entries, whose data input synthesis removed
-(`runs/closure_diagnosis.rst`).
+Equivalence proves every compare point of both final netlists against the
+synthesized netlist (869 outputs, 8,898 registers, 850 macro inputs). On
+the A0 closure run 44 points (bit 5 of 6-bit entry numbers, always 0 with
+32 entries, whose data input synthesis removed) had rested on random
+cycles (`runs/closure_diagnosis.rst`); on A0 run 2 none did.
+
+Known weaknesses, none of which fails a check: the slew margin is thin on
+one 91-load net (0.315 ns at SS and 0.317 ns at FF against 0.32 ns), hold
+has 3.9 ps at FF, and the closure ECO and B0 rounds can only swap Vt,
+because the detailed router stopped with DRT-1231 on an untouched pin when
+asked to route two nets on this design (`runs/eco_routing.rst`).
 
 Three mutants survive the bench, and no port behaviour can show them:
 
