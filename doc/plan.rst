@@ -833,6 +833,13 @@ routed A0 database, and has its own targets: ``clk`` at 1.111 ns and
 records. The lookup loop estimate leaves about +107 ps at 1.111 ns before
 routing, which is why we expect Vt swaps and sizing to be enough.
 
+The rounds as built swap Vt only, which keeps every wire, and ``make
+check-eco`` holds that every net with unchanged pins keeps its wire. Sizing
+and buffers would need the detailed router on the routed database, which
+stopped on a pin without access point in its one trial on this design
+(``runs/eco_routing.rst``). On A0 run 2 one round of 601 swaps met
+1.111 ns.
+
 What rests on estimates
 -----------------------
 

@@ -25,8 +25,8 @@ swaps, no cell added or moved (`runs/b0_rounds.rst`). `signoff/pending` is
 empty. `make signoff` was started three times on the routed database before
 it passed, as the run record says, and not run again in one go afterwards.
 The lock check was not applicable in that clone, which has no locked copy
-beside it; `signoff lock` passes in the working checkout. `signoff run --release` has not been run on
-this result.
+beside it; `signoff lock` passes in the working checkout. `signoff run
+--release` has not been run on this result.
 
 ## Targets and results
 
