@@ -42,6 +42,8 @@ A0 run 2, closure ECO      sign-off 1    +16.5     0         +3.9   n/r       0 
 A0 run 2, closure ECO      sign-off      +16.5     0         +3.9   n/r       0    8,573      a0_run2.rst
 B0 round 1                 ECO           +10.8     0         +3.9   n/r       n/r  8,573      b0_rounds.rst
 B0 round 1                 sign-off      +10.8     0         +3.9   n/r       0    8,573      b0_rounds.rst
+A0 run 2, closure ECO      release       +16.5     0         +3.9   n/r       0    8,573      release.rst
+B0 round 1                 release       +10.8     0         +3.9   n/r       0    8,573      release.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.

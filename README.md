@@ -26,7 +26,8 @@ empty. `make signoff` was started three times on the routed database before
 it passed, as the run record says, and not run again in one go afterwards.
 The lock check was not applicable in that clone, which has no locked copy
 beside it; `signoff lock` passes in the working checkout. `signoff run
---release` has not been run on this result.
+--release` passed on both databases after that run, and this is release 1.0
+(`runs/release.rst`).
 
 ## Targets and results
 
