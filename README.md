@@ -95,8 +95,8 @@ and global placement, fails on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply, runs
 `signoff run --early` on the placed database and holds the layout to the
 floorplan and scan targets. It then runs our four-state reset check and shifts
-patterns through all 16 scan chains of the placed netlist. It took 18 minutes on
-this machine with a detailed route running beside it.
+patterns through all 16 scan chains of the placed netlist. It took 28 minutes on
+this machine at commit `f18e9db`, with two sign-off runs beside it.
 
 | command | what it does |
 |---|---|
