@@ -3,9 +3,11 @@
 # runs eco/repair.tcl, on a copy of the database that the round before it
 # left, the first round on the A0 database. A round is the ORFS variant of its
 # name under B0_BUILD, where signoff/akermanite_fq_b0.toml finds it, and gets
-# the stock final steps.
+# the stock final steps. A round that adds cells routes their nets with the
+# detailed router, whose result depends on the thread count, so the count is
+# fixed here.
 B0_BUILD     = build/b0
-B0_THREADS   = 4
+B0_THREADS   = 8
 B0_START     = $(A0_DB)
 B0_SDCS      = constraints/b0/periods.sdc flow/akermanite_fq.sdc
 B0_SDC_FILES = $(B0_SDCS) constraints/func.sdc constraints/common.sdc
@@ -60,14 +62,18 @@ check-eco: $(ECO_A0_DB) $(ECO_B0_DB)
 	ECO_A0_DB=$(ECO_A0_DB) ECO_B0_DB=$(ECO_B0_DB) openroad -no_init -no_splash -exit -threads 1 scripts/check_eco.tcl \
 	  > $(ECO_CHECKS)/eco.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|NOTE) |^ECO CHECK" $(ECO_CHECKS)/eco.log; \
+	grep "^REROUTED " $(ECO_CHECKS)/eco.log > $(ECO_CHECKS)/rerouted.txt; \
 	[ $$status -eq 0 ] && [ "$$(grep '^ECO CHECK' $(ECO_CHECKS)/eco.log)" = "ECO CHECK PASS" ]
 
 # A copy of the B0 database with a moved macro, a removed strap, a removed
-# signal wire and added cells over the area limit. Each must be reported,
-# and the check must fail.
+# signal wire without a reroute reason and added cells over the area limit.
+# Each must be reported, and the check must fail. A second removed wire
+# with a reason must be listed as rerouted.
 check-eco-bad: $(ECO_A0_DB) $(ECO_B0_DB) tests/cases/eco_bad.tcl
 	@mkdir -p $(ECO_CHECKS)
-	ECO_B0_DB=$(ECO_B0_DB) BAD_DB=$(ECO_CHECKS)/eco_bad.odb openroad -no_init -no_splash -exit -threads 1 tests/cases/eco_bad.tcl
+	ECO_B0_DB=$(ECO_B0_DB) BAD_DB=$(ECO_CHECKS)/eco_bad.odb openroad -no_init -no_splash -exit -threads 1 \
+	  tests/cases/eco_bad.tcl > $(ECO_CHECKS)/eco_bad_plant.log 2>&1
+	grep -E "^(moved|removed|added) " $(ECO_CHECKS)/eco_bad_plant.log
 	! ECO_A0_DB=$(ECO_A0_DB) ECO_B0_DB=$(ECO_CHECKS)/eco_bad.odb openroad -no_init -no_splash -exit -threads 1 \
 	  scripts/check_eco.tcl > $(ECO_CHECKS)/eco_bad.log 2>&1
 	grep -E "^(PASS|FAIL|NOTE) |^ECO CHECK" $(ECO_CHECKS)/eco_bad.log
@@ -75,6 +81,8 @@ check-eco-bad: $(ECO_A0_DB) $(ECO_B0_DB) tests/cases/eco_bad.tcl
 	  grep -q "^FAIL $$item:" $(ECO_CHECKS)/eco_bad.log || { echo "not caught: $$item"; exit 1; }; \
 	done
 	grep -q "^ECO CHECK FAIL" $(ECO_CHECKS)/eco_bad.log
+	planted=$$(sed -n 's/^PLANTED_REASON //p' $(ECO_CHECKS)/eco_bad_plant.log); \
+	grep -qxF "REROUTED $$planted: touched" $(ECO_CHECKS)/eco_bad.log || { echo "not listed: $$planted"; exit 1; }
 
 # B0 HAND-OFF VIEWS
 # The views of the last round, from the rules that write those of A0.

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # placement parasitics, for a database that is not routed yet. ECO_BUDGET 0
 # reports the added area and moved cells without stopping at the B0 limits.
 # ECO_REPAIR_DESIGN 0 leaves slew and capacitance alone, and
-# ECO_SETUP_SEQUENCE names the resizer's setup moves.
+# ECO_SETUP_SEQUENCE names the resizer's setup moves, or none.
 proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
@@ -22,6 +22,7 @@ set hold_margin [setting ECO_HOLD_MARGIN 5]
 set route_iterations [setting ECO_ROUTE_ITERATIONS 20]
 set repair_design [expr {[setting ECO_REPAIR_DESIGN 1] eq "1"}]
 set setup_sequence [setting ECO_SETUP_SEQUENCE sizeup,vt_swap,clone]
+if {$setup_sequence eq "none"} { set setup_sequence "" }
 
 set summary [open $::env(REPORTS_DIR)/eco_summary.txt w]
 proc summary {pattern args} {
@@ -290,7 +291,39 @@ proc repair_slew_by_vt {limit} {
     [sta::max_slew_violation_count]
 }
 
-repair_slew_by_vt [expr {0.95 * 320}]
+# Round 1 swaps those drivers. A later round buffers or splits the loads
+# in design repair below, with ECO_SLEW_VT 0.
+if {[setting ECO_SLEW_VT 1] eq "1"} {
+  repair_slew_by_vt [expr {0.95 * 320}]
+}
+
+# Nets whose loads see more than `limit` ps, with their drivers, at the
+# corner that reads the most.
+proc report_slew_over {stage limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set nets {}
+  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [lindex [get_pins -quiet $name] 0]
+    if {$pin eq ""} continue
+    set net [lindex [get_nets -quiet -of_objects $pin] 0]
+    if {$net eq ""} continue
+    set net_name [get_full_name $net]
+    if {[dict exists $nets $net_name] && [dict get $nets $net_name] >= $slew} continue
+    dict set nets $net_name $slew
+  }
+  summary "%s: %d nets with a load over %.0f ps" $stage [dict size $nets] $limit
+  foreach {net_name slew} [lsort -stride 2 -index 1 -real -decreasing $nets] {
+    set drivers {}
+    foreach driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"] {
+      lappend drivers "[get_full_name $driver] ([get_property [$driver instance] ref_name])"
+    }
+    summary "%s: slew %.1f ps on net %s, driven by %s" $stage $slew $net_name [join $drivers ", "]
+  }
+}
 
 # Global routing records every net that the repair and the legalizer touch
 # from here on.
@@ -304,7 +337,11 @@ if {!$repair_only} {
 # aside.
 set frozen_logic {-skip_pin_swap -skip_buffer_removal}
 if {$repair_design} {
-  repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
+  set slew_target [setting ECO_SLEW_TARGET 290]
+  report_slew_over "slew before design repair" $slew_target
+  repair_design -slew_margin [setting ECO_SLEW_MARGIN 20] -cap_margin [setting ECO_CAP_MARGIN 20] \
+    -max_utilization $max_utilization
+  report_slew_over "slew after design repair" $slew_target
 }
 
 set setup_arguments [list -setup -sequence $resizer_sequence -setup_margin $setup_margin -max_utilization $max_utilization {*}$frozen_logic]
@@ -321,7 +358,34 @@ report_slack setup
 # Hold repair may add buffers up to the area limit, and in a trial round up
 # to the endpoint count. It stops with an error at either limit, which the
 # budget below then judges.
-set hold_arguments [list -hold -hold_margin $hold_margin -setup_margin 0 -max_utilization $max_utilization {*}$frozen_logic]
+# Endpoints under the hold margin at FF by class: scan input, a path from
+# an input port, a macro input, or another register input.
+proc hold_class {path} {
+  set end [[$path path] pin]
+  set inst [$end instance]
+  if {[string match */SI [get_full_name $end]]} { return scan }
+  set start [get_property $path startpoint]
+  if {$start ne "" && [$start instance] eq [sta::top_instance]} { return port }
+  if {$inst ne "NULL" && $inst ne [sta::top_instance]} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst ne "NULL" && [[$db_inst getMaster] isBlock]} { return macro }
+  }
+  return register
+}
+
+proc report_hold_classes {stage margin} {
+  set classes {scan 0 port 0 macro 0 register 0}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    dict incr classes [hold_class $path]
+  }
+  summary "%s: endpoints under %.1f ps of hold at FF: %d scan inputs, %d from input ports, %d macro inputs, %d other" \
+    $stage $margin {*}[dict values $classes]
+}
+
+report_hold_classes "hold before repair" $hold_margin
+set hold_arguments [list -hold -hold_margin $hold_margin -setup_margin [setting ECO_HOLD_SETUP_MARGIN 0] \
+  -max_utilization $max_utilization {*}$frozen_logic]
 if {$endpoint_limit ne ""} {
   lappend hold_arguments -max_buffer_percent [expr {100.0 * $endpoint_limit / [llength [$block getInsts]]}]
 }
@@ -329,6 +393,7 @@ if {[catch {repair_timing {*}$hold_arguments} message]} {
   summary "hold repair stopped: %s" $message
 }
 report_slack hold
+report_hold_classes "hold after repair" $hold_margin
 
 # LEGALIZATION
 # Only new and resized cells move. Every other cell is locked while the
@@ -385,25 +450,28 @@ if {$repair_only} {
   exit
 }
 
-# PIN ACCESS
-# The detailed router's pin_access command, run here on the A0 closure run,
-# left every signal net of the written database without its wires, so pin
-# access is left to the detailed router, which computes it for the nets it
-# routes.
-set no_access {}
-
 # NETS TO REROUTE
-# A net loses its wires where a pin of it was added, moved or reshaped, where
-# it gained or lost a pin, or where a pin has no access point. A net whose
-# wires the repair itself dropped (four of them in the A0 closure run, around
-# moves that the resizer tried and undid) is routed again too. Every other
-# net keeps its wires.
+# A net loses its wires where a pin of it was added, moved or reshaped, or
+# where it gained or lost a pin. A net whose wires the repair itself dropped
+# (four of them in the A0 closure run, around moves that the resizer tried
+# and undid) is routed again too. Every other net keeps its wires. Each
+# rerouted net keeps its reason in the property eco_reroute, which make
+# check-eco reads.
+proc reroute_reason {net reason} {
+  set property [odb::dbStringProperty_find $net eco_reroute]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $net eco_reroute $reason
+  } else {
+    $property setValue $reason
+  }
+}
+
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
   set pins {}
-  set changed [expr {[dict exists $no_access $name] || ([dict exists $wired $name] && [$net getWire] eq "NULL")}]
+  set changed [expr {[dict exists $wired $name] && [$net getWire] eq "NULL"}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins [$inst getName]/[[$iterm getMTerm] getName]
@@ -416,32 +484,57 @@ foreach net [$block getNets] {
 }
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  reroute_reason $net touched
 }
-summary "nets rerouted: %d, %d of them for pin access" [dict size $rerouted] [dict size $no_access]
+summary "nets rerouted: %d touched by the repair" [dict size $rerouted]
 
 global_route -end_incremental
 
 # The detailed router takes a route guide as a net to route, and the
 # database keeps the guides of every net from the A0 routing. With them all,
-# it laid new tracks over every wired net. Only the rerouted nets keep their
-# guides.
+# it laid new tracks over every wired net. While it runs only the rerouted
+# nets keep their guides. The others are kept aside, for a net that loses
+# its wires for pin access below, and put back after routing, so that the
+# next round finds them.
 set kept_guides 0
+set saved_guides {}
 foreach net [$block getNets] {
+  if {![dict size $rerouted]} break
   if {[dict exists $rerouted [$net getName]]} {
     incr kept_guides [llength [$net getGuides]]
-  } else {
-    $net clearGuides
+    continue
   }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [$guide getLayer] [expr {$via eq "NULL" ? "NULL" : $via}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  if {[llength $guides]} { dict set saved_guides [$net getName] $guides }
+  $net clearGuides
 }
 
-# DETAILED ROUTING
-# Every ECO that reached the detailed router on the A0 closure run had
-# extracted in its own session, which drops the router's patches, and the
-# router then ran away on every net (879,086 violations at 30% of its first
-# iteration). Whether it serves an ECO on unordered wires is not known yet
-# (runs/eco_routing.rst), so a round that leaves a net to reroute stops
-# here, unless ECO_ROUTE is 1, which runs the router with bounded iterations
-# for a trial.
+proc restore_guides {net} {
+  if {![dict exists $::saved_guides [$net getName]]} { return 0 }
+  foreach guide [dict get $::saved_guides [$net getName]] {
+    lassign $guide layer via x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+  return [llength [dict get $::saved_guides [$net getName]]]
+}
+
+# Signal and clock wires by net, as entry and shape counts.
+proc wire_prints {} {
+  set prints {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    dict set prints [$net getName] [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
+  }
+  return $prints
+}
+
 proc marker_count {path} {
   if {![file exists $path]} { error "detailed routing wrote no marker report $path" }
   set file [open $path]
@@ -450,21 +543,84 @@ proc marker_count {path} {
   return $count
 }
 
+# DETAILED ROUTING
 # A repair that changes no pin shape (Vt swaps only) leaves nothing to
-# reroute, and the detailed router is not started.
+# reroute, and the detailed router is not started. ECO_ROUTE 0 stops a
+# round that needs new wires, for a stage that must keep every wire.
+# The detailed router can stop with DRT-1231 on a pin of a net that was not
+# touched, for which it finds no access point beside its wires. That net
+# loses its wires and gets its guides back, and the router starts again,
+# up to ECO_ROUTE_ATTEMPTS times.
 if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
   write_db $::env(RESULTS_DIR)/eco_unrouted.odb
   error "[dict size $rerouted] nets need new wires, and ECO routing is off (ECO_ROUTE)"
 } elseif {[dict size $rerouted]} {
   summary "guides: %d kept on the rerouted nets, every other net's cleared" $kept_guides
   set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
-  detailed_route -output_drc $markers -droute_end_iter $route_iterations -verbose 1
+  set attempts [setting ECO_ROUTE_ATTEMPTS 4]
+  set access 0
+  set before [wire_prints]
+  for {set attempt 1} {1} {incr attempt} {
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $markers -droute_end_iter $route_iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    summary "routing attempt %d: %s after %d s" $attempt [expr {$failed ? "stopped ($message)" : "done"}] \
+      [expr {[clock seconds] - $start}]
+    foreach {line count} [regexp -all -inline -line {Number of violations = ([0-9]+)\.} $log] {
+      summary "routing attempt %d: %d violations after an iteration" $attempt $count
+    }
+    if {!$failed} break
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt >= $attempts} {
+      write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+      error "ECO routing stopped: $message"
+    }
+    foreach {line pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL"} { error "DRT-1231 names pin $pin, which is not in the database" }
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net eq "NULL" || [dict exists $rerouted [$net getName]]} {
+        error "DRT-1231 on pin $pin, whose net is rerouted already"
+      }
+      set guides [restore_guides $net]
+      if {!$guides} { error "DRT-1231 on pin $pin, whose net has no route guide to route it again" }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      dict set rerouted [$net getName] $net
+      reroute_reason $net "pin access"
+      incr access
+      summary "pin access: %s has no access point, net %s loses its wires (%d guides back)" $pin [$net getName] $guides
+    }
+  }
   set violations [marker_count $markers]
   summary "routing: %d violations after at most %d iterations" $violations $route_iterations
   if {$violations > 0 || ![design_is_routed]} {
     write_db $::env(RESULTS_DIR)/eco_unrouted.odb
     error "ECO routing is not clean"
   }
+
+  # The router may also rip up and route again nets beside the new wires.
+  set by_router 0
+  set after [wire_prints]
+  dict for {name print} $after {
+    if {[dict exists $rerouted $name] || ![dict exists $before $name] || [dict get $before $name] eq $print} continue
+    set net [$block findNet $name]
+    reroute_reason $net "moved by the router"
+    dict set rerouted $name $net
+    incr by_router
+  }
+  summary "nets rerouted: %d, %d touched by the repair, %d destroyed for pin access, %d moved by the router" \
+    [dict size $rerouted] [expr {[dict size $rerouted] - $access - $by_router}] $access $by_router
+
+  set restored 0
+  dict for {name guides} $saved_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]]} continue
+    incr restored [restore_guides $net]
+  }
+  summary "guides: %d put back on the nets that kept their wires" $restored
 } else {
   summary "routing: no net to reroute, every A0 wire kept, detailed routing skipped"
 }

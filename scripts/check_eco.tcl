@@ -64,7 +64,9 @@ proc signal_wires {block} {
     foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
     set wire [$net getWire]
     set print [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
-    dict set nets [$net getName] [list [lsort $pins] $print]
+    set reason [odb::dbStringProperty_find $net eco_reroute]
+    set reason [expr {$reason eq "NULL" ? "" : [$reason getValue]}]
+    dict set nets [$net getName] [list [lsort $pins] $print $reason]
   }
   return $nets
 }
@@ -111,25 +113,35 @@ proc run_checks {} {
     [format "%d macros in A0, %d changed %s" [dict size $a0_macros] [llength $changed] [lrange $changed 0 2]]
 
   # SIGNAL WIRES
-  # A net whose pins are the same in both keeps its wire exactly. Vt swaps
-  # change no pin shape, and a session that orders the wires drops the
-  # detailed router's patches.
+  # A net whose pins are the same in both keeps its wire exactly, unless the
+  # ECO rerouted it and wrote down why (the net property eco_reroute): its
+  # pins were touched, the detailed router found no access point on one of
+  # its pins, or the router moved it beside new wires. A net with other pins
+  # needs a reason too. A session that orders the wires drops the detailed
+  # router's patches, and changes wires without a reason.
   set a0_nets [signal_wires $a0]
   set b0_nets [signal_wires $b0]
   set kept 0
   set rewired 0
+  set reasons {}
   set changed {}
   dict for {name net} $a0_nets {
     if {![dict exists $b0_nets $name]} continue
     lassign $net pins print
-    lassign [dict get $b0_nets $name] b0_pins b0_print
-    if {$pins ne $b0_pins} { incr rewired; continue }
-    if {$print eq $b0_print} { incr kept; continue }
-    lappend changed $name
+    lassign [dict get $b0_nets $name] b0_pins b0_print reason
+    if {$pins eq $b0_pins && $print eq $b0_print} { incr kept; continue }
+    if {$reason eq ""} { lappend changed $name; continue }
+    if {$pins ne $b0_pins} { incr rewired }
+    puts "REROUTED $name: $reason"
+    dict lappend reasons $reason $name
   }
+  set counts {}
+  dict for {reason names} $reasons { lappend counts "[llength $names] $reason" }
+  puts [format "NOTE rerouted nets: %d (%s)" [expr {[llength [concat {*}[dict values $reasons]]]}] \
+    [expr {[llength $counts] ? [join $counts ", "] : "none"}]]
   report signal_wires [expr {$kept > 0 && ![llength $changed]}] \
-    [format "%d nets with the same pins, %d of them with another wire %s; %d nets with other pins" \
-      [expr {$kept + [llength $changed]}] [llength $changed] [lrange $changed 0 2] $rewired]
+    [format "%d nets kept their wire, %d rerouted with a reason (%d of them with other pins), %d changed without one %s" \
+      $kept [llength [concat {*}[dict values $reasons]]] $rewired [llength $changed] [lrange $changed 0 2]]
 
   # POWER GRID
   set a0_shapes [grid_shapes $a0]

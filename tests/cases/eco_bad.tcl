@@ -25,13 +25,22 @@ foreach box [[lindex [[$block findNet VDD] getSWires] 0] getWires] {
   break
 }
 
-# The wire of one signal net removed.
+# The wires of two signal nets removed, the first without a reroute reason
+# and the second with one, which the check lists and accepts.
+set removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  if {[odb::dbStringProperty_find $net eco_reroute] ne "NULL"} continue
   set length [[$net getWire] length]
   odb::dbWire_destroy [$net getWire]
-  puts "removed the wire of [$net getName] ($length entries)"
-  break
+  if {$removed} {
+    odb::dbStringProperty_create $net eco_reroute touched
+    puts "removed the wire of [$net getName] ($length entries), reason touched"
+    puts "PLANTED_REASON [$net getName]"
+    break
+  }
+  puts "removed the wire of [$net getName] ($length entries), no reason"
+  incr removed
 }
 
 # Unconnected buffers of 3% of the present cell area, which is more than 2%
