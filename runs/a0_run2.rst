@@ -136,8 +136,22 @@ The second sign-off run, with the slew swap, is the A0 result:
 
 The lock check was not applicable in the clone, which has no locked copy
 beside it, and the record check wrote ``runs/signoff.csv`` (``--record``)
-instead of comparing. Equivalence proved every point, where the closure
-run had left 44 to random cycles.
+instead of comparing. The ``equiv`` check proved every point of the final
+netlist against the synthesized one. The ``rtl`` check, against the RTL,
+proved 8,932 of 8,976 registers' next states, and 44 of 28,499 compare
+points (bit 5 of 6-bit entry numbers, ``u_fill.beat1_entry[5]``,
+``u_fill.blocked_entry[5]``, ``u_fill.delay_entry[0][11]`` and 41 more)
+rest on 20,000 random cycles, as on the closure run
+(``runs/closure_diagnosis.rst``):
+
+.. code-block:: text
+
+    rtl registers 8932 of 8976 registers' next states proved equal to the RTL
+    rtl random 0 differences from the RTL in 64 random runs of 20000 cycles
+    note: not a full proof: 44 of 28499 compare points rest on 20000 random cycles (u_fill.beat1_entry[5], u_fill.blocked_entry[5], u_fill.delay_entry[0][11] and 41 more)
+
+An earlier text of this record said that no point rested on random cycles
+on this run. That read the ``equiv`` check alone.
 
 Our own checks in ``make signoff`` all passed: the floorplan check on the
 placed database, ``check-routed`` at both corners (SLVT 8.8%, no M7 wire in

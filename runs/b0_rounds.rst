@@ -61,6 +61,12 @@ same ``make signoff``:
     ir drop/VDD 2.3334 % (at most 3), 16.3 mV at u_waiters.g_bank[3].u_sram.u_macro
     power total 56.54 mW on the run test=workload, mode func, corner TT
     equiv registers 8898 of 8898 registers' next states proved equal to the synthesised netlist
+    rtl registers 8932 of 8976 registers' next states proved equal to the RTL
+
+Round 1 is proved equivalent to the synthesized netlist of the frozen RTL
+at every point. Against the RTL itself, 44 of 28,499 compare points (bit 5
+of 6-bit entry numbers, always 0 with 32 entries) rest on 20,000 random
+cycles with no difference, as for A0 (``runs/closure_diagnosis.rst``).
 
 ``make check-eco`` passed (0 cells added, 0.00% of the A0 cell area of
 8,573.2 um2, macros and grid unchanged, 61,934 nets with the same wires),

@@ -62,11 +62,18 @@ Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those figures are estimates, and so are the power and IR drop,
 which take the SRAM powers from the specification's figures.
 
-Equivalence proves every compare point of both final netlists against the
-synthesized netlist (869 outputs, 8,898 registers, 850 macro inputs). On
-the A0 closure run 44 points (bit 5 of 6-bit entry numbers, always 0 with
-32 entries, whose data input synthesis removed) had rested on random
-cycles (`runs/closure_diagnosis.rst`); on A0 run 2 none did.
+Equivalence of each final netlist with the synthesized one (sign-off's
+`equiv` check) proves every compare point (869 outputs, 8,898 registers,
+850 macro inputs). Against the RTL (its `rtl` check) the proof is not
+complete: 8,932 of 8,976 registers' next states are proved, and 44 of
+28,499 compare points rest on 20,000 random cycles (64 runs, no
+difference). The 44 are bit 5 of 6-bit entry numbers (`u_fill.beat1_entry[5]`,
+`u_fill.blocked_entry[5]`, `u_fill.delay_entry[0][11]` and 41 more), which
+is always 0 with 32 entries and whose data input synthesis removed, so the
+command's prover leaves them undecided (`runs/closure_diagnosis.rst`). This
+holds for A0 and for every B0 round, so "proved equivalent to the frozen
+RTL" means proved against the synthesized netlist, which is proved against
+the RTL except at those 44 points.
 
 Known weaknesses, none of which fails a check: the slew margin is thin on
 one 91-load net (0.315 ns at SS and 0.317 ns at FF against 0.32 ns), hold
