@@ -9,8 +9,12 @@ include scripts/checks.mk
 
 SIGNOFF_THREADS = 4
 
+# The sign-off subset, the flow to global placement and the reset check run
+# side by side, each target's output kept together. One after another they
+# took 1,196 s on an idle machine at commit 511271e.
 .PHONY: test bench
-test: bench ci-flow reset-xcheck
+test:
+	$(MAKE) --no-print-directory -j3 --output-sync=target bench ci-flow reset-xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_BUILD)/global_place.odb
 
 bench:

@@ -1,0 +1,53 @@
+# Two databases of the same design compared: cells by master and
+# placement, and signal wires by their encoding. Used to find where two
+# builds of the same inputs part.
+proc open_block {path} {
+  if {![file readable $path]} { error "cannot read $path" }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set chip [$db getChip]
+  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} { error "$path holds no design" }
+  return [$chip getBlock]
+}
+
+proc contents {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set wires [$net getName] none
+      continue
+    }
+    set path {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend path [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set wires [$net getName] [zlib crc32 $path]
+  }
+  return [list $cells $wires]
+}
+
+proc compare {kind a b} {
+  set only_a 0
+  set only_b 0
+  set differ {}
+  dict for {name value} $a {
+    if {![dict exists $b $name]} { incr only_a; continue }
+    if {[dict get $b $name] ne $value} { lappend differ $name }
+  }
+  dict for {name value} $b {
+    if {![dict exists $a $name]} { incr only_b }
+  }
+  puts [format "%s: %d and %d, %d only in the first, %d only in the second, %d differ %s" $kind \
+    [dict size $a] [dict size $b] $only_a $only_b [llength $differ] [lrange $differ 0 4]]
+}
+
+lassign [contents [open_block $::env(DB_A)]] cells_a wires_a
+lassign [contents [open_block $::env(DB_B)]] cells_b wires_b
+compare cells $cells_a $cells_b
+compare wires $wires_a $wires_b
