@@ -9,12 +9,19 @@ include scripts/checks.mk
 
 SIGNOFF_THREADS = 4
 
-# The sign-off subset, the flow to global placement and the reset check run
-# side by side, each target's output kept together. One after another they
-# took 1,196 s on an idle machine at commit 511271e.
+# The sign-off subset and the reset check run beside the flow to global
+# placement, each with its own log. One after another they took 1,196 s
+# on an idle machine at commit 511271e.
 .PHONY: test bench
 test:
-	$(MAKE) --no-print-directory -j3 --output-sync=target bench ci-flow reset-xcheck
+	@mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory bench > build/test_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory reset-xcheck > build/test_reset_xcheck.log 2>&1 & xcheck=$$!; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$bench || status=1; cat build/test_bench.log; \
+	wait $$xcheck || status=1; cat build/test_reset_xcheck.log; \
+	[ $$status -eq 0 ]
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_BUILD)/global_place.odb
 
 bench:
