@@ -1,6 +1,6 @@
 # Two databases of the same design compared: cells by master and
-# placement, and signal wires by their encoding. Used to find where two
-# builds of the same inputs part.
+# placement, route guides and signal wires by their encoding. Used to find
+# where two builds of the same inputs part.
 proc open_block {path} {
   if {![file readable $path]} { error "cannot read $path" }
   set db [odb::dbDatabase_create]
@@ -16,8 +16,15 @@ proc contents {block} {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   set wires {}
+  set guides {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    dict set guides [$net getName] [zlib crc32 $boxes]
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       dict set wires [$net getName] none
@@ -29,7 +36,7 @@ proc contents {block} {
     }
     dict set wires [$net getName] [zlib crc32 $path]
   }
-  return [list $cells $wires]
+  return [list $cells $wires $guides]
 }
 
 proc compare {kind a b} {
@@ -47,7 +54,8 @@ proc compare {kind a b} {
     [dict size $a] [dict size $b] $only_a $only_b [llength $differ] [lrange $differ 0 4]]
 }
 
-lassign [contents [open_block $::env(DB_A)]] cells_a wires_a
-lassign [contents [open_block $::env(DB_B)]] cells_b wires_b
+lassign [contents [open_block $::env(DB_A)]] cells_a wires_a guides_a
+lassign [contents [open_block $::env(DB_B)]] cells_b wires_b guides_b
 compare cells $cells_a $cells_b
+compare guides $guides_a $guides_b
 compare wires $wires_a $wires_b
