@@ -7,7 +7,7 @@
 # detailed router, whose result depends on the thread count, so the count is
 # fixed here.
 B0_BUILD     = build/b0
-B0_THREADS   = 8
+B0_THREADS   = 12
 B0_START     = $(A0_DB)
 B0_SDCS      = constraints/b0/periods.sdc flow/akermanite_fq.sdc
 B0_SDC_FILES = $(B0_SDCS) constraints/func.sdc constraints/common.sdc
