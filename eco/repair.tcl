@@ -535,12 +535,22 @@ proc wire_prints {} {
   return $prints
 }
 
-proc marker_count {path} {
+# The router's markers as type, source nets and box, one list each.
+proc read_markers {path} {
   if {![file exists $path]} { error "detailed routing wrote no marker report $path" }
   set file [open $path]
-  set count [regexp -all -line {^\s*violation type} [read $file]]
+  set text [read $file]
   close $file
-  return $count
+  set markers {}
+  foreach block [lrange [split [regsub -all -line {^violation type: } $text "\x01"] "\x01"] 1 end] {
+    set lines [split [string trim $block] "\n"]
+    set nets {}
+    foreach {match net} [regexp -all -inline {net:(\S+)} [lindex $lines 1]] { lappend nets $net }
+    if {![regexp {bbox = ([^\n]*)} $block -> box]} { error "marker without a box in $path: [lindex $lines 0]" }
+    lappend markers [list [lindex $lines 0] $nets $box]
+  }
+  if {[llength $markers] != [regexp -all -line {^violation type} $text]} { error "unparsed markers in $path" }
+  return $markers
 }
 
 # DETAILED ROUTING
@@ -594,13 +604,6 @@ if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
       summary "pin access: %s has no access point, net %s loses its wires (%d guides back)" $pin [$net getName] $guides
     }
   }
-  set violations [marker_count $markers]
-  summary "routing: %d violations after at most %d iterations" $violations $route_iterations
-  if {$violations > 0 || ![design_is_routed]} {
-    write_db $::env(RESULTS_DIR)/eco_unrouted.odb
-    error "ECO routing is not clean"
-  }
-
   # The router may also rip up and route again nets beside the new wires.
   set by_router 0
   set after [wire_prints]
@@ -610,6 +613,33 @@ if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
     reroute_reason $net "moved by the router"
     dict set rerouted $name $net
     incr by_router
+  }
+
+  # A fresh router reads markers in wires that the A0 routing left clean
+  # (615 after the first iteration of round 2 on A0 run 2, 177 of them M1
+  # spacing), and they stay through every iteration. A marker on a rerouted
+  # net fails the round. The others lie in wires and pins that the round
+  # kept, and sign-off's DRC and routing checks judge them.
+  set own {}
+  set kept {}
+  foreach marker [read_markers $markers] {
+    lassign $marker type nets box
+    set mine 0
+    foreach net $nets {
+      if {[dict exists $rerouted $net]} { set mine 1 }
+    }
+    if {$mine} { lappend own $marker } else { dict incr kept $type }
+  }
+  summary "routing: %d markers on rerouted nets after at most %d iterations" [llength $own] $route_iterations
+  dict for {type count} $kept {
+    summary "routing: %d markers of %s on kept wires and pins only" $count $type
+  }
+  foreach marker [lrange $own 0 19] {
+    summary "routing: marker %s on %s at %s" {*}$marker
+  }
+  if {[llength $own] || ![design_is_routed]} {
+    write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+    error "ECO routing is not clean"
   }
   summary "nets rerouted: %d, %d touched by the repair, %d destroyed for pin access, %d moved by the router" \
     [dict size $rerouted] [expr {[dict size $rerouted] - $access - $by_router}] $access $by_router
