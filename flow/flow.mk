@@ -334,9 +334,9 @@ report-routed: $(A0_DB)
 # (eco/repair.tcl, which the B0 rounds share), as the ORFS variant eco, on
 # which the stock final steps run. At A0 it swaps LVT cells on the paths that
 # miss the margin for their SLVT twins, which keep every pin shape, so no net
-# is routed again. Hold is repaired with no margin. A hold buffer, which one
-# build of A0 run 2 needed, has its nets routed by the detailed router, as
-# in the B0 rounds (runs/eco_routing.rst).
+# is routed again. Hold is repaired with no margin, and a hold buffer, which
+# one build of A0 run 2 needed, stops the stage, since the detailed router
+# cannot yet route an ECO's nets on this design (runs/eco_routing.rst).
 FLOW_ECO_INPUTS = eco/repair.tcl
 ORFS_ECO        = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
@@ -351,7 +351,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/final.odb
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) ECO_START=$(CURDIR)/$(FLOW_BUILD)/final.odb ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
-	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=vt_swap ECO_HOLD_MARGIN=0 ECO_ROUTE=1 \
+	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=vt_swap ECO_HOLD_MARGIN=0 \
 	  RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds

@@ -6,12 +6,12 @@ related_clocks = [["clk", "ctl_clk"]]
 
 # The A0 flow folder holds the synthesized netlist, and its closure ECO
 # variant the A0 database, which is the frozen start. Each B0 round is an ORFS
-# variant of the B0 folder, so that any round can be judged with -D round=round1.
+# variant of the B0 folder, so that any round can be judged with -D round=round2.
 [vars]
 flow = "build/flow"
 a0_variant = "eco"
 b0 = "build/b0"
-round = "round2"
+round = "round1"
 
 [files]
 synth = "$flow/results/asap7/akermanite_fq/base/1_2_yosys.v"
