@@ -72,13 +72,31 @@ cycles with no difference, as for A0 (``runs/closure_diagnosis.rst``).
 8,573.2 um2, macros and grid unchanged, 61,934 nets with the same wires),
 and so did the scan shift of the B0 netlist and ``make check-views-b0``.
 
-=====  =========  =========  ==========  =====  ===========  =======  ============
-round  WNS SS     TNS SS     hold FF     SLVT   cells added  moved    verdict
-=====  =========  =========  ==========  =====  ===========  =======  ============
-start  -27.2 ps   -3,522 ps  +3.9 ps     8.8%   n/a          n/a      n/a
-1      +10.8 ps   0          +3.9 ps     9.8%   0 (0.00%)    0 (0%)   SIGNOFF PASS
-=====  =========  =========  ==========  =====  ===========  =======  ============
+=======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
+round    WNS SS     TNS SS     hold FF   slew       SLVT   cells added           moved   rerouted  verdict
+=======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
+start    -27.2 ps   -3,522 ps  +3.9 ps   0.317 ns   8.8%   n/a                   n/a     n/a       n/a
+1        +10.8 ps   0          +3.9 ps   0.317 ns   9.8%   0 (0.00%)             0 (0%)  0         SIGNOFF PASS
+2 trial  +10.8 ps   0          +8.5 ps   < 0.29 ns  9.8%   9, 1.2 um2 (0.01%)    0 (0%)  19        routing stopped
+=======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
 
 The start row is the round's own timing of the A0 database at 1.111 ns;
-the round 1 row is sign-off's. One round met the target, so no second
-round was written.
+the round 1 row is sign-off's. Round 1 met the period, so round 2 was
+written for margin only (hold at least +6 ps at FF, slew at most 0.29 ns
+at every corner, setup at least +5 ps).
+
+Round 2 trial
+-------------
+
+``eco/trial_round2.tcl`` on round 1 (run r2c in ``runs/eco_routing.rst``)
+put a buffer on each of two nets over 290 ps, among them net8441 (317.1 ps
+on its loads, driven by ``place8444``, a ``BUFx5_ASAP7_75t_SL``), and seven
+hold buffers on the seven scan endpoints under 8 ps at FF. No buffer
+landed on a port input. Its row gives the session's own figures (slew as
+the target that design repair met on the session's estimates), since the
+detailed router stopped before the round could be extracted or signed off:
+18 touched nets and one net rerouted for pin access, then DRT-1231 on a
+second pin in the router's third iteration. Equivalence, the frozen check,
+IR drop, the scan shift and the views of round 2 were therefore not run.
+The margins that it aims at stay open: hold at FF +3.9 ps and worst slew
+0.317 ns on release 1.0, against +6 ps and 0.29 ns.

@@ -44,6 +44,9 @@ B0 round 1                 ECO           +10.8     0         +3.9   n/r       n/
 B0 round 1                 sign-off      +10.8     0         +3.9   n/r       0    8,573      b0_rounds.rst
 A0 run 2, closure ECO      release       +16.5     0         +3.9   n/r       0    8,573      release.rst
 B0 round 1                 release       +10.8     0         +3.9   n/r       0    8,573      release.rst
+B0 round 2 trial r2b      ECO route     +10.8     0         +8.5   n/r       n/r  8,574      eco_routing.rst
+B0 round 2 on A0 run 2     ECO route     +10.8     0         +8.5   n/r       471  8,574      eco_routing.rst
+release 1.1 build          detail route  n/r       n/r       n/r    0         n/r  8,573      route_repeat.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
@@ -66,3 +69,8 @@ routing, since its session had dropped the router's patches. The row with
 the final database with the final report's parasitics, and its sign-off 1
 row is the first sign-off run, which failed on slew. Its sign-off row and
 B0 round 1's sign-off row are the runs that passed (SIGNOFF PASS).
+The round 2 rows give the ECO session's timing before routing; none of
+them finished detailed routing (DRT-1231), and the DRC figure of the run
+on A0 run 2 is the router's marker count after its second iteration. The
+release 1.1 build matched A0 run 2 to global routing and was stopped in
+the second iteration of detailed routing.

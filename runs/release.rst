@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the design built by ``make signoff`` at commit ``b40d1ae``
 (A0 run 2 and B0 round 1, ``runs/a0_run2.rst`` and ``runs/b0_rounds.rst``),
@@ -26,7 +29,63 @@ clone, which has no locked copy beside it; ``signoff lock`` passes in the
 working checkout. CI (``.ci/run``, ``make test``) passed on a clean clone of
 commit ``f18e9db`` with an empty HOME in 1,684 s, beside the release runs.
 
-Not run for the release: ``make signoff`` once more in one go from a clean
-checkout (it ran three times on the routed database before passing, and
-the stages to routing ran as ``make route``), and the router trial of an
-ECO with the untouched nets' wires destroyed (``runs/eco_routing.rst``).
+When release 1.0 was recorded, ``make signoff`` had not been run in one go
+from a clean checkout (it ran three times on the routed database before
+passing, and the stages to routing ran as ``make route``). The rebuild
+below did that.
+
+Release 1.0, rebuilt
+--------------------
+
+A clean checkout of commit ``511271e``, with the locked limits beside it,
+ran ``make signoff`` once, in one invocation, on an otherwise idle
+machine: exit 0 in 2 h 06 min, with detailed routing taking 50 min at 12
+threads (7 iterations, 19,177 violations after the first and 0 after the
+last, 503,178 um of wire). Both verdicts were SIGNOFF PASS:
+``akermanite_fq`` with 29 checks passed, the lock check included (2 of
+2), and ``akermanite_fq_b0`` with 30, the record check passing 20 of 20
+and 21 of 21 items. Every own check in the target passed. Release 1.0
+therefore stands as built from one invocation. The logs of that rebuild
+are not kept in this build area, so the figures here are the ones its
+summary gave.
+
+That rebuild did not repeat A0 run 2 after detailed routing, although its
+global routing gave the same figures:
+
+==========================  ==================  ==================
+figure                      A0 run 2            rebuild of 511271e
+==========================  ==================  ==================
+closure ECO start (setup)   -9.6 ps, 15 ends    -16.6 ps, 35 ends
+closure ECO Vt swaps        164                 259
+A0 setup at SS              +16.5 ps            +14.2 ps
+A0 hold at FF               +3.9 ps (scan)      +3.6 ps (tp_dmd_addr[34])
+worst slew                  0.317 ns at FF      0.301 ns at SS
+B0 start (setup at SS)      -27.2 ps, 346 ends  -29.5 ps, 270 ends
+B0 round 1 Vt swaps         601                 478
+B0 setup at SS              +10.8 ps            +10.4 ps
+B0 hold at FF               +3.9 ps             +3.8 ps
+==========================  ==================  ==================
+
+IR drop and power matched to the reported digits. Where the two builds
+part is traced in ``runs/route_repeat.rst``.
+
+Release 1.1, not made
+---------------------
+
+Release 1.1 was to carry a routed B0 round 2. Its build, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of ``d516826`` with the locked
+limits beside it, started at 03:20 UTC and matched A0 run 2 through global
+routing (``runs/route_repeat.rst``). It was stopped at 04:56 in the second
+iteration of detailed routing, to give the machine to round 2. With a
+routed round the build would have taken about five hours, more than was
+left, and a round's router and a build's router (28 GB and 26 GB) do not
+fit side by side in the machine's 47 GB. Round 2 then ran on A0 run 2's own
+round 1 and did not finish routing (``runs/eco_routing.rst``), so round 2
+left ``make signoff`` and there is no release 1.1.
+
+DRC on other windows
+--------------------
+
+``signoff run --only drc`` with four seeds besides the default, each with
+its own ``--out``, on release 1.0's databases (A0 run 2's A0 database and
+B0 round 1, the clone at ``b40d1ae``):
