@@ -324,7 +324,9 @@ measured before and after on the same placement or in the next A0 run.
        by Vt swaps made before incremental routing starts, which keep every
        wire. A macro input that misses hold takes its clock earlier through
        SLVT buffers on the macro's own clock line. A round that would need
-       new wires stops. Sizing and buffering after routing are out of the
-       rounds until the router is shown to serve an ECO on this design.
+       new wires stops unless it asks for ECO routing, which reroutes a net
+       whose pin has no access point and is so far a trial, since the
+       router stopped again on another pin. Sizing and buffering after
+       routing are out of the rounds until a routed round finishes.
      - ``make check-eco`` (``signal_wires``, seen to fail on the trial that
        extracted and on a planted removed wire), ``runs/eco_routing.rst``

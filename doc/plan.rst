@@ -834,11 +834,13 @@ records. The lookup loop estimate leaves about +107 ps at 1.111 ns before
 routing, which is why we expect Vt swaps and sizing to be enough.
 
 The rounds as built swap Vt only, which keeps every wire, and ``make
-check-eco`` holds that every net with unchanged pins keeps its wire. Sizing
-and buffers would need the detailed router on the routed database, which
-stopped on a pin without access point in its one trial on this design
-(``runs/eco_routing.rst``). On A0 run 2 one round of 601 swaps met
-1.111 ns.
+check-eco`` holds that every net keeps its wire unless the ECO rerouted it
+and recorded why. Sizing and buffers need the detailed router on the
+routed database. The ECO script can start it and reroute a net whose pin
+has no access point, but on this design the router stopped again on
+another scan pin in a later iteration, after more than an hour at 28 GB
+(``runs/eco_routing.rst``), so the round with new cells is a trial outside
+``make b0``. On A0 run 2 one round of 601 swaps met 1.111 ns.
 
 What rests on estimates
 -----------------------
