@@ -4,14 +4,7 @@ proc report {item ok detail} {
   if {!$ok} { incr ::failures }
 }
 
-proc open_block {path} {
-  if {![file readable $path]} { error "cannot read $path" }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  set chip [$db getChip]
-  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} { error "$path holds no design" }
-  return [$chip getBlock]
-}
+source [file join [file dirname [info script]] open_block.tcl]
 
 # Standard cells by name with their area in um2. Fill, decap and tap
 # cells are left out, and macros go in a list of their own.

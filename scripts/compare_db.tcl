@@ -1,15 +1,7 @@
-# Two databases of the same design compared: cells by master and
-# placement, route guides and signal wires by their encoding. Used to find
-# where two builds of the same inputs part.
-proc open_block {path} {
-  if {![file readable $path]} { error "cannot read $path" }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  set chip [$db getChip]
-  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} { error "$path holds no design" }
-  return [$chip getBlock]
-}
+source [file join [file dirname [info script]] open_block.tcl]
 
+# Cells by master and placement, route guides and signal wires by their
+# encoding
 proc contents {block} {
   set cells {}
   foreach inst [$block getInsts] {
