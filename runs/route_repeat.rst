@@ -17,7 +17,8 @@ Databases compared
 A0 run 2 (clone at ``b40d1ae``) was compared with the first stages of the
 release 1.1 build (clone at ``d516826``), whose flow inputs up to routing
 have the same content. ``scripts/compare_db.tcl`` compares cells by master,
-location and orientation, route guides and signal wires by their encoding:
+location and orientation, route guides and signal wires by their encoding,
+and the order of the instance and net lists:
 
 .. code-block:: text
 
@@ -26,6 +27,7 @@ location and orientation, route guides and signal wires by their encoding:
     4_cts.odb     cells: 64397 and 64397, 0 only in the first, 0 only in the second, 0 differ
     5_1_grt.odb   cells: 64487 and 64487, 0 only in the first, 0 only in the second, 0 differ
                   guides: 61934 and 61934, 0 only in the first, 0 only in the second, 0 differ
+                  order: instances differ, nets differ
 
 The preferred access points of all 358,577 pins in ``5_1_grt.odb`` are the
 same too. The database files still differ (7.6 million bytes of 67 MB at
@@ -49,14 +51,25 @@ rebuild of ``511271e``       19,177
 release 1.1 build            18,886
 ===========================  =====================================
 
-So detailed routing does not repeat between builds here, and every figure
-after it (extraction, the closure ECO's start and swaps, sign-off's slack
-and slew) inherits the difference. Whether the router repeats on the very
-same database file, that is, whether the object order or the threads make
-the difference, was not settled: routing A0 run 2's ``5_1_grt.odb`` a
-second time was not run to the end of its first iteration in this session.
-The release 1.1 build was stopped in the second iteration of detailed
-routing (below), so its routed database was not compared wire by wire.
+Routing A0 run 2's own ``5_1_grt.odb`` a second time, at 12 threads and
+under other load, gave the same counts at every step of the first
+iteration (3,787 at 30%, 7,232 at 60%, 9,917 at 80%, 12,650 at 100%) and
+the same table after it, layer by layer:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 19095.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       48    425      0    931      0    283      0     84      0      3      0      0
+    Short                0   1269     51    316     11    256     13     54      1     11      0      1
+
+It was stopped there (43 minutes in, against 37 for A0 run 2's own). So
+the router repeats on the same database file at a fixed thread count, and
+two builds part because their databases hold the same cells, guides and
+access points in another order (nothing else that we compared differs),
+which the router follows. Every figure after detailed routing
+(extraction, the closure ECO's start and swaps, sign-off's slack and slew)
+inherits the difference.
 
 What follows
 ------------
@@ -65,8 +78,9 @@ What follows
   README gives the spread between builds beside the thin ones.
 * Margins must cover the spread: A0 setup +14.2 to +16.5 ps, A0 hold +3.6
   to +3.9 ps, worst slew 0.301 to 0.317 ns, B0 setup +10.4 to +10.8 ps.
+* Which step reorders the objects was not traced. If it is found and made
+  to keep the order, two builds should route alike.
 * The release 1.1 build (``make signoff`` at ``d516826``) was started at
-  03:20 and stopped at 04:56 in its second routing iteration, because its
-  full length (about five hours with a routed B0 round) no longer fitted
-  the session, and the memory that it and a routed ECO need together
-  (26 GB and 25 GB) is more than the machine's 47 GB.
+  03:20 and stopped at 04:56 in its second routing iteration, to give the
+  machine to round 2 (``runs/release.rst``), so its routed database was
+  not compared wire by wire.

@@ -28,7 +28,8 @@ proc contents {block} {
     }
     dict set wires [$net getName] [zlib crc32 $path]
   }
-  return [list $cells $wires $guides]
+  set order [list [zlib crc32 [dict keys $cells]] [zlib crc32 [dict keys $wires]]]
+  return [list $cells $wires $guides $order]
 }
 
 proc compare {kind a b} {
@@ -46,8 +47,11 @@ proc compare {kind a b} {
     [dict size $a] [dict size $b] $only_a $only_b [llength $differ] [lrange $differ 0 4]]
 }
 
-lassign [contents [open_block $::env(DB_A)]] cells_a wires_a guides_a
-lassign [contents [open_block $::env(DB_B)]] cells_b wires_b guides_b
+lassign [contents [open_block $::env(DB_A)]] cells_a wires_a guides_a order_a
+lassign [contents [open_block $::env(DB_B)]] cells_b wires_b guides_b order_b
 compare cells $cells_a $cells_b
 compare guides $guides_a $guides_b
 compare wires $wires_a $wires_b
+puts [format "order: instances %s, nets %s" \
+  [expr {[lindex $order_a 0] == [lindex $order_b 0] ? "the same" : "differ"}] \
+  [expr {[lindex $order_a 1] == [lindex $order_b 1] ? "the same" : "differ"}]]
