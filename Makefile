@@ -10,8 +10,7 @@ include scripts/checks.mk
 SIGNOFF_THREADS = 4
 
 # The sign-off subset and the reset check run beside the flow to global
-# placement, each with its own log. One after another they took 1,196 s
-# on an idle machine at commit 511271e.
+# placement, each with its own log.
 .PHONY: test bench
 test:
 	@mkdir -p build

@@ -89,3 +89,40 @@ DRC on other windows
 ``signoff run --only drc`` with four seeds besides the default, each with
 its own ``--out``, on release 1.0's databases (A0 run 2's A0 database and
 B0 round 1, the clone at ``b40d1ae``):
+
+.. code-block:: text
+
+    signoff run signoff/akermanite_fq.toml -D flow=build/flow -D variant=eco --only drc --seed N -j 3 --out ...
+    signoff run signoff/akermanite_fq_b0.toml -D flow=build/flow -D b0=build/b0 -D round=round1 --only drc --seed N -j 3 --out ...
+
+=====  ============  ==========  ==================================  =========
+seed   database      windows     markers in stock rules, not judged  verdict
+=====  ============  ==========  ==================================  =========
+none   A0 and B0     57 of 285   25,433 in 15 rules                  PASS
+1      A0 and B0     57 of 285   26,855 in 16 rules                  PASS
+2      A0 and B0     57 of 285   26,173 in 16 rules                  PASS
+3      A0 and B0     57 of 285   25,547 in 15 rules                  PASS
+4      A0 and B0     57 of 285   28,460 in 16 rules                  PASS
+=====  ============  ==========  ==================================  =========
+
+The first row is the release runs' own draw. Every run passed its three
+items: 0 wires, vias or pins of the database missing from the GDS, 0 cells
+that differ between the GDS and the database, and 0 markers in the 258
+judged rules of the deck. A0 and B0 gave the same counts for each seed,
+since B0 round 1 changed no metal. The sixteenth stock rule of some draws
+is ``LIG.LISD.S.7`` (4 to 8 markers); the most frequent are
+``V4.M5.AUX.2``, ``V7.M8.AUX.2``, ``V2.M3.AUX.2`` and ``M1.S.2``. Reading
+the extent of the metal in each window's GDS, which the command leaves in
+its ``drc`` folder (by hand, with no committed script), the five draws
+cover 155 distinct windows of the 285, so 130 windows of each database
+have not been checked. Each run took 32 to 42 minutes at two to four jobs
+beside other runs.
+
+CI
+--
+
+With the sign-off subset and the reset check run as background jobs
+beside the flow, ``.ci/run`` took 584 s on an otherwise idle machine, with
+an empty HOME in a fresh clone of commit ``80dfd4d``, against 1,196 s at
+commit ``511271e``, when they ran one after another.
+

@@ -61,7 +61,7 @@ shows the spread between two builds.
 | SLVT share | at most 35% of cells | 8.8% | 9.8% |
 | static IR drop | 3% per rail | 2.26% VDD, 1.77% VSS, at the waiter macros (estimate: SRAM power from the specification's figures) | 2.33% VDD, 1.82% VSS (estimate) |
 | power | | 55.0 mW on the workload (estimate) | 56.5 mW on the workload at 900 MHz (estimate) |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 57 of 285 windows; four more seeds in `runs/release.rst`) | pass |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on 57 of 285 windows; with four more seeds 155 windows, every draw passing, `runs/release.rst`) | pass |
 | cells | about 50,000 | 58,630 synthesized, 60,963 placed and routed, 2,514 of them hold buffers | no cell added, 601 swapped (478), 0.00% added area, 0% moved |
 | demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | same RTL |
 | prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | same RTL |
@@ -121,8 +121,9 @@ placement, fails on an unconstrained endpoint, an unmatched constraint, an
 illegal macro or an unconnected supply, runs `signoff run --early` on the
 placed database and holds the layout to the floorplan and scan targets.
 It then shifts patterns through all 16 scan chains of the placed netlist.
-On an otherwise idle machine, `.ci/run` took 1,196 s at commit `511271e`,
-when the parts ran one after another, and CI_IDLE_FIGURE.
+On an otherwise idle machine, with an empty HOME and a fresh clone,
+`.ci/run` took 584 s at commit `80dfd4d`, and 1,196 s at commit `511271e`,
+when the parts ran one after another.
 
 | command | what it does |
 |---|---|
