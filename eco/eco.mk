@@ -6,8 +6,6 @@
 # the stock final steps. A round that adds cells routes their nets with the
 # detailed router, whose result depends on the thread count, so the count is
 # fixed here.
-# B0_ROUNDS takes eco/round*.tcl only. A trial round (eco/trial_*.tcl) runs
-# on the last round's database by its own target.
 B0_BUILD     = build/b0
 B0_THREADS   = 12
 B0_START     = $(A0_DB)
@@ -50,10 +48,6 @@ $(foreach index,$(shell seq $(words $(B0_ROUNDS))),\
 
 .PHONY: b0
 b0: $(B0_BUILD)/$(lastword $(B0_ROUNDS)).odb
-
-# The next round as a trial on the last round's database, outside make b0
-# and make signoff: make b0-trial_round2.
-$(eval $(call b0_round,trial_round2,$(B0_BUILD)/$(lastword $(B0_ROUNDS)).odb,$(call b0_results,$(lastword $(B0_ROUNDS)))/6_final.spef))
 
 # ECO CHECK
 # Added cell area, macros and the power grid of the last round against A0.

@@ -19,7 +19,7 @@ set repair_only [expr {[setting ECO_REPAIR_ONLY 0] eq "1"}]
 set budget [expr {[setting ECO_BUDGET 1] eq "1"}]
 set setup_margin [setting ECO_SETUP_MARGIN 5]
 set hold_margin [setting ECO_HOLD_MARGIN 5]
-set route_iterations [setting ECO_ROUTE_ITERATIONS 20]
+set route_iterations [setting ECO_ROUTE_ITERATIONS 10]
 set repair_design [expr {[setting ECO_REPAIR_DESIGN 1] eq "1"}]
 set setup_sequence [setting ECO_SETUP_SEQUENCE sizeup,vt_swap,clone]
 if {$setup_sequence eq "none"} { set setup_sequence "" }
@@ -490,40 +490,6 @@ summary "nets rerouted: %d touched by the repair" [dict size $rerouted]
 
 global_route -end_incremental
 
-# The detailed router takes a route guide as a net to route, and the
-# database keeps the guides of every net from the A0 routing. With them all,
-# it laid new tracks over every wired net. While it runs only the rerouted
-# nets keep their guides. The others are kept aside, for a net that loses
-# its wires for pin access below, and put back after routing, so that the
-# next round finds them.
-set kept_guides 0
-set saved_guides {}
-foreach net [$block getNets] {
-  if {![dict size $rerouted]} break
-  if {[dict exists $rerouted [$net getName]]} {
-    incr kept_guides [llength [$net getGuides]]
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via [$guide getViaLayer]
-    lappend guides [list [$guide getLayer] [expr {$via eq "NULL" ? "NULL" : $via}] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  if {[llength $guides]} { dict set saved_guides [$net getName] $guides }
-  $net clearGuides
-}
-
-proc restore_guides {net} {
-  if {![dict exists $::saved_guides [$net getName]]} { return 0 }
-  foreach guide [dict get $::saved_guides [$net getName]] {
-    lassign $guide layer via x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-  }
-  return [llength [dict get $::saved_guides [$net getName]]]
-}
-
 # Signal and clock wires by net, as entry and shape counts.
 proc wire_prints {} {
   set prints {}
@@ -553,104 +519,262 @@ proc read_markers {path} {
   return $markers
 }
 
+source eco/wire_shapes.tcl
+source scripts/open_block.tcl
+
+# The wire of a net routed in another database, copied by layer, via and
+# pin names.
+proc copy_wire {source net} {
+  set tech [[ord::get_db] getTech]
+  set block [$net getBlock]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $source
+  set junctions {}
+  set cursor 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH {
+        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $::odb::dbWireDecoder_JUNCTION {
+        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+      } \
+      $::odb::dbWireDecoder_SHORT {
+        $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $::odb::dbWireDecoder_VWIRE {
+        $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } \
+      $::odb::dbWireDecoder_POINT {
+        lassign [$decoder getPoint] x y
+        set cursor [expr {max($cursor, [$decoder getJunctionId])}]
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y]
+      } \
+      $::odb::dbWireDecoder_POINT_EXT {
+        lassign [$decoder getPoint_ext] x y extension
+        set cursor [expr {max($cursor, [$decoder getJunctionId])}]
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint $x $y $extension]
+      } \
+      $::odb::dbWireDecoder_TECH_VIA {
+        set cursor [expr {max($cursor, [$decoder getJunctionId])}]
+        set via [$tech findVia [[$decoder getTechVia] getName]]
+        dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
+      } \
+      $::odb::dbWireDecoder_VIA {
+        set cursor [expr {max($cursor, [$decoder getJunctionId])}]
+        set via [$block findVia [[$decoder getVia] getName]]
+        if {$via eq "NULL"} { error "via [[$decoder getVia] getName] of net [$net getName] is not in the database" }
+        dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        while {$cursor < [$source length] && ([$source getOpcode $cursor] & 31) != 14} { incr cursor }
+        set offsets {}
+        for {set index $cursor} {$index < $cursor + 4} {incr index} { lappend offsets [$source getData $index] }
+        $encoder addRect {*}$offsets
+        incr cursor 4
+      } \
+      $::odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        set inst [$block findInst [[$iterm getInst] getName]]
+        $encoder addITerm [$inst findITerm [[$iterm getMTerm] getName]]
+      } \
+      $::odb::dbWireDecoder_BTERM {
+        $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
+      } \
+      default {
+        error "net [$net getName]: wire operation $op is not copied"
+      }
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+  odb::delete_dbWireDecoder $decoder
+}
+
+proc shape_print {wire} {
+  set shapes {}
+  foreach shape [concat [path_shapes $wire] [patch_shapes $wire]] {
+    lassign $shape kind object
+    lappend shapes [list $kind [$object getName] {*}[lrange $shape 2 end]]
+  }
+  return [lsort $shapes]
+}
+
 # DETAILED ROUTING
 # A repair that changes no pin shape (Vt swaps only) leaves nothing to
 # reroute, and the detailed router is not started. ECO_ROUTE 0 stops a
 # round that needs new wires, for a stage that must keep every wire.
-# The detailed router can stop with DRT-1231 on a pin of a net that was not
-# touched, for which it finds no access point beside its wires. That net
-# loses its wires and gets its guides back, and the router starts again,
+# On the whole database the router checks and rips up the kept wires too:
+# on round 2 it took 26 minutes and 28 GB an iteration, found markers in
+# kept wires that never cleared, and stopped on pins of kept nets without
+# an access point (DRT-1231, runs/eco_routing.rst). So the rerouted nets
+# are routed in a session of their own (eco/route_nets.tcl), in which
+# every other net is fixed special metal, and their wires are copied back.
+# Where the router finds a pin without an access point, the nets wired
+# within ECO_ACCESS_MARGIN of its cell lose their wires and are routed too,
 # up to ECO_ROUTE_ATTEMPTS times.
+proc nets_near {inst margin} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    set bounds [[$net getWire] getBBox]
+    if {$bounds eq "NULL"} continue
+    if {[$bounds xMax] < $x0 || [$bounds xMin] > $x1 || [$bounds yMax] < $y0 || [$bounds yMin] > $y1} continue
+    foreach shape [path_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+      } else {
+        lassign $shape kind layer sx0 sy0 sx1 sy1
+        set inside [expr {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1}]
+      }
+      if {$inside} {
+        dict set found [$net getName] $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A marker between a rerouted net and a held wire stays, since the held
+# wire cannot move. Such held nets (three in the first run of round 2, with
+# shorts and end-of-line spacing on M2 beside new buffers) lose their wires
+# and are routed in the next attempt. A net with a non-default rule is not
+# freed, since its rule would be lost in the copy.
+proc free_marker_nets {markers} {
+  set freed 0
+  foreach marker $markers {
+    lassign $marker type nets box
+    set mine 0
+    foreach name $nets {
+      if {[dict exists $::rerouted $name]} { set mine 1 }
+    }
+    if {!$mine} continue
+    foreach name $nets {
+      if {[dict exists $::rerouted $name]} continue
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} { error "marker names net $name, which is not in the database" }
+      if {[$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
+      if {![llength [$net getGuides]]} { error "held net $name has no route guide to route it again" }
+      odb::dbWire_destroy [$net getWire]
+      dict set ::rerouted [$net getName] $net
+      reroute_reason $net "router marker"
+      summary "router marker: %s between %s, held net %s loses its wires" $type [join $nets ", "] [$net getName]
+      incr freed
+    }
+  }
+  return $freed
+}
+
 if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
   write_db $::env(RESULTS_DIR)/eco_unrouted.odb
   error "[dict size $rerouted] nets need new wires, and ECO routing is off (ECO_ROUTE)"
 } elseif {[dict size $rerouted]} {
-  summary "guides: %d kept on the rerouted nets, every other net's cleared" $kept_guides
-  set markers $::env(REPORTS_DIR)/eco_route_drc.rpt
   set attempts [setting ECO_ROUTE_ATTEMPTS 4]
+  set access_margin [expr {int([setting ECO_ACCESS_MARGIN 0.5] * [$block getDbUnitsPerMicron])}]
+  set threads [setting ECO_ROUTE_THREADS $::env(NUM_CORES)]
   set access 0
+  set by_marker 0
   set before [wire_prints]
+  set ::env(ECO_ROUTE_IN) $::env(RESULTS_DIR)/eco_route_in.odb
+  set ::env(ECO_ROUTE_NETS) $::env(RESULTS_DIR)/eco_route_nets.txt
+  set ::env(ECO_ROUTE_OUT) $::env(RESULTS_DIR)/eco_route_out.odb
+  set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/eco_route_drc.rpt
+  set ::env(ECO_ROUTE_ITERATIONS) $route_iterations
   for {set attempt 1} {1} {incr attempt} {
+    write_db $::env(ECO_ROUTE_IN)
+    set file [open $::env(ECO_ROUTE_NETS) w]
+    puts $file [join [dict keys $rerouted] "\n"]
+    close $file
+    file delete -force $::env(ECO_ROUTE_OUT) $::env(ECO_ROUTE_DRC)
+    set log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
     set start [clock seconds]
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $markers -droute_end_iter $route_iterations -verbose 1} message]
-    set log [utl::teeStringEnd]
-    summary "routing attempt %d: %s after %d s" $attempt [expr {$failed ? "stopped ($message)" : "done"}] \
-      [expr {[clock seconds] - $start}]
-    foreach {line count} [regexp -all -inline -line {Number of violations = ([0-9]+)\.} $log] {
+    set failed [catch {exec [setting OPENROAD_EXE openroad] -no_init -no_splash -exit -threads $threads \
+      eco/route_nets.tcl > $log 2>@1}]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    summary "routing attempt %d: %d nets, %s after %d s at %d threads" $attempt [dict size $rerouted] \
+      [expr {$failed ? "stopped" : "done"}] [expr {[clock seconds] - $start}] $threads
+    foreach {line held} [regexp -all -inline -line {^ECO ROUTE held nets: (.*)$} $text] {
+      summary "routing attempt %d: held %s" $attempt $held
+    }
+    foreach {line count} [regexp -all -inline -line {Number of violations = ([0-9]+)\.} $text] {
       summary "routing attempt %d: %d violations after an iteration" $attempt $count
     }
-    if {!$failed} break
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+    foreach {line memory} [regexp -all -inline -line {peak = ([0-9.]+) \(MB\)} $text] {}
+    if {[info exists memory]} { summary "routing attempt %d: peak memory %.0f MB" $attempt $memory }
+    if {!$failed} {
+      set freed [free_marker_nets [read_markers $::env(ECO_ROUTE_DRC)]]
+      if {!$freed || $attempt >= $attempts} break
+      incr by_marker $freed
+      continue
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
     if {![llength $pins] || $attempt >= $attempts} {
       write_db $::env(RESULTS_DIR)/eco_unrouted.odb
-      error "ECO routing stopped: $message"
+      error "ECO routing stopped, see $log"
     }
     foreach {line pin} $pins {
       regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
       if {$inst eq "NULL"} { error "DRT-1231 names pin $pin, which is not in the database" }
-      set net [[$inst findITerm $term_name] getNet]
-      if {$net eq "NULL" || [dict exists $rerouted [$net getName]]} {
-        error "DRT-1231 on pin $pin, whose net is rerouted already"
+      set freed 0
+      dict for {name net} [nets_near $inst $access_margin] {
+        if {[dict exists $rerouted $name]} continue
+        if {![llength [$net getGuides]]} { error "net $name beside $pin has no route guide to route it again" }
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted $name $net
+        reroute_reason $net "pin access"
+        incr access
+        incr freed
       }
-      set guides [restore_guides $net]
-      if {!$guides} { error "DRT-1231 on pin $pin, whose net has no route guide to route it again" }
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      dict set rerouted [$net getName] $net
-      reroute_reason $net "pin access"
-      incr access
-      summary "pin access: %s has no access point, net %s loses its wires (%d guides back)" $pin [$net getName] $guides
+      summary "pin access: %s has no access point, %d wired nets beside its cell lose their wires" $pin $freed
+      if {!$freed} { error "DRT-1231 on pin $pin, and no net beside its cell is left to free" }
     }
-  }
-  # The router may also rip up and route again nets beside the new wires.
-  set by_router 0
-  set after [wire_prints]
-  dict for {name print} $after {
-    if {[dict exists $rerouted $name] || ![dict exists $before $name] || [dict get $before $name] eq $print} continue
-    set net [$block findNet $name]
-    reroute_reason $net "moved by the router"
-    dict set rerouted $name $net
-    incr by_router
   }
 
-  # A fresh router reads markers in wires that the A0 routing left clean
-  # (615 after the first iteration of round 2 on A0 run 2, 177 of them M1
-  # spacing), and they stay through every iteration. A marker on a rerouted
-  # net fails the round. The others lie in wires and pins that the round
-  # kept, and sign-off's DRC and routing checks judge them.
-  set own {}
-  set kept {}
-  foreach marker [read_markers $markers] {
-    lassign $marker type nets box
-    set mine 0
-    foreach net $nets {
-      if {[dict exists $rerouted $net]} { set mine 1 }
-    }
-    if {$mine} { lappend own $marker } else { dict incr kept $type }
+  # Wires back from the routing session
+  set routed_block [open_block $::env(ECO_ROUTE_OUT)]
+  dict for {name net} $rerouted {
+    set source [$routed_block findNet $name]
+    if {$source eq "NULL" || [$source getWire] eq "NULL"} { error "net $name came back from routing without wires" }
+    copy_wire [$source getWire] $net
+    if {[shape_print [$net getWire]] ne [shape_print [$source getWire]]} { error "net $name: wire copied wrongly" }
   }
-  summary "routing: %d markers on rerouted nets after at most %d iterations" [llength $own] $route_iterations
-  dict for {type count} $kept {
-    summary "routing: %d markers of %s on kept wires and pins only" $count $type
+  set changed 0
+  dict for {name print} [wire_prints] {
+    if {[dict exists $rerouted $name] || [dict get $before $name] eq $print} continue
+    summary "kept net %s changed its wire during routing" $name
+    incr changed
   }
-  foreach marker [lrange $own 0 19] {
+  if {$changed} { error "$changed kept nets changed their wires" }
+
+  # Every marker of the routing session fails the round, since every kept
+  # wire was fixed metal there.
+  set markers [read_markers $::env(ECO_ROUTE_DRC)]
+  summary "routing: %d markers after at most %d iterations" [llength $markers] $route_iterations
+  foreach marker [lrange $markers 0 19] {
     summary "routing: marker %s on %s at %s" {*}$marker
   }
-  if {[llength $own] || ![design_is_routed]} {
+  if {[llength $markers] || ![design_is_routed]} {
     write_db $::env(RESULTS_DIR)/eco_unrouted.odb
     error "ECO routing is not clean"
   }
-  summary "nets rerouted: %d, %d touched by the repair, %d destroyed for pin access, %d moved by the router" \
-    [dict size $rerouted] [expr {[dict size $rerouted] - $access - $by_router}] $access $by_router
-
-  set restored 0
-  dict for {name guides} $saved_guides {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [$net getGuides]]} continue
-    incr restored [restore_guides $net]
-  }
-  summary "guides: %d put back on the nets that kept their wires" $restored
+  summary "nets rerouted: %d, %d touched by the repair, %d freed for pin access, %d freed for router markers" \
+    [dict size $rerouted] [expr {[dict size $rerouted] - $access - $by_marker}] $access $by_marker
 } else {
   summary "routing: no net to reroute, every A0 wire kept, detailed routing skipped"
 }

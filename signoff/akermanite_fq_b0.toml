@@ -11,7 +11,7 @@ related_clocks = [["clk", "ctl_clk"]]
 flow = "build/flow"
 a0_variant = "eco"
 b0 = "build/b0"
-round = "round1"
+round = "round2"
 
 [files]
 synth = "$flow/results/asap7/akermanite_fq/base/1_2_yosys.v"

@@ -1,22 +1,0 @@
-# SETTINGS
-# The next round's margins past round 1, kept out of make b0 and make
-# signoff until the detailed router can route its nets on this design
-# (runs/eco_routing.rst). Every net whose loads see more than 290 ps (10%
-# inside the 320 ps limit) is buffered or has its loads split by design
-# repair, which aims 12% inside the limit since the new wires are estimated
-# until the final extraction. Hold buffers go in wherever hold at FF is
-# under 8 ps, 2 ps past the target of 6 ps, and may not take setup under
-# 8 ps. Setup paths under 10 ps get SLVT twins as in round 1.
-set ::env(ECO_SETUP_MARGIN) 10
-set ::env(ECO_SETUP_SEQUENCE) vt_swap
-set ::env(ECO_SLEW_VT) 0
-set ::env(ECO_REPAIR_DESIGN) 1
-set ::env(ECO_SLEW_TARGET) 290
-set ::env(ECO_SLEW_MARGIN) 12
-set ::env(ECO_CAP_MARGIN) 10
-set ::env(ECO_HOLD_MARGIN) 8
-set ::env(ECO_HOLD_SETUP_MARGIN) 8
-set ::env(ECO_ROUTE) 1
-set ::env(ECO_BUDGET) 1
-
-source eco/repair.tcl
