@@ -30,7 +30,7 @@ define b0_round
 .PHONY: b0-$(1)
 b0-$(1): $(B0_BUILD)/$(1).odb
 
-$(B0_BUILD)/$(1).odb: $(2) eco/$(1).tcl eco/repair.tcl $(B0_SDC_FILES)
+$(B0_BUILD)/$(1).odb: $(2) eco/$(1).tcl $(FLOW_ECO_INPUTS) $(B0_SDC_FILES)
 	rm -rf $(call b0_results,$(1))
 	mkdir -p $(call b0_results,$(1))
 	cp $(2) $(call b0_results,$(1))/eco_start.odb

@@ -393,6 +393,58 @@ if {[catch {repair_timing {*}$hold_arguments} message]} {
   summary "hold repair stopped: %s" $message
 }
 report_slack hold
+
+# HOLD FROM INPUT PORTS
+# Port budgets refer to the register nearest the mean clock arrival. With
+# both corners in this session, that register is chosen for both at once,
+# while sign-off times each corner alone against that corner's own mean:
+# on round 2's first run this session read 10.3 ps of hold at FF from
+# tp_dmd_addr[34] where sign-off read 4.8 ps. A path from an input port
+# therefore gets a hold buffer beside its endpoint while this session
+# reads less than ECO_PORT_HOLD_MARGIN at FF, and the buffer is kept only
+# where setup at SS stays above ECO_HOLD_SETUP_MARGIN.
+proc repair_port_hold {margin setup_margin cell} {
+  set added 0
+  set refused 0
+  set units [$::block getDbUnitsPerMicron]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      if {[hold_class $path] eq "port"} { lappend names [get_full_name [[$path path] pin]] }
+    }
+    set inserted 0
+    foreach name $names {
+      if {[dict exists $::port_hold_refused $name]} continue
+      set pin [get_pins $name]
+      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      set buffer port_hold_buffer_[incr ::port_hold_count]
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      if {[get_property $pin slack_max] < $setup_margin} {
+        if {[llength [get_cells -quiet $buffer]] != 1} { error "port hold buffer $buffer not found to remove" }
+        remove_buffers [list $buffer]
+        dict set ::port_hold_refused $name 1
+        incr refused
+        continue
+      }
+      incr inserted
+    }
+    incr added $inserted
+    if {!$inserted} break
+  }
+  summary "hold from input ports: %d buffers at %s under %.1f ps at FF, %d endpoints left for setup" $added $cell \
+    $margin $refused
+}
+
+set port_hold_margin [setting ECO_PORT_HOLD_MARGIN ""]
+if {$port_hold_margin ne ""} {
+  set port_hold_count 0
+  set port_hold_refused {}
+  repair_port_hold $port_hold_margin [setting ECO_HOLD_SETUP_MARGIN 0] [setting ECO_HOLD_CELL BUFx2_ASAP7_75t_L]
+  report_slack "hold from ports"
+}
 report_hold_classes "hold after repair" $hold_margin
 
 # LEGALIZATION
@@ -534,21 +586,33 @@ proc copy_wire {source net} {
   $decoder begin $source
   set junctions {}
   set cursor 0
+  # A path starts once the next operation shows whether it has a rule.
+  set pending {}
   while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {[llength $pending] && $op != $::odb::dbWireDecoder_RULE} {
+      $encoder {*}$pending
+      set pending {}
+    }
     switch -- $op \
       $::odb::dbWireDecoder_PATH {
-        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        set pending [list newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
       } \
       $::odb::dbWireDecoder_JUNCTION {
-        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+        set pending [list newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]]
       } \
       $::odb::dbWireDecoder_SHORT {
-        $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
-          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        set pending [list newPathShort [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
       } \
       $::odb::dbWireDecoder_VWIRE {
-        $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
-          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        set pending [list newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
+      } \
+      $::odb::dbWireDecoder_RULE {
+        set rule [$block findNonDefaultRule [[$decoder getRule] getName]]
+        if {$rule eq "NULL" || ![llength $pending]} { error "net [$net getName]: rule [[$decoder getRule] getName] not copied" }
+        $encoder {*}$pending $rule
+        set pending {}
       } \
       $::odb::dbWireDecoder_POINT {
         lassign [$decoder getPoint] x y
@@ -590,6 +654,7 @@ proc copy_wire {source net} {
         error "net [$net getName]: wire operation $op is not copied"
       }
   }
+  if {[llength $pending]} { $encoder {*}$pending }
   $encoder end
   odb::delete_dbWireEncoder $encoder
   odb::delete_dbWireDecoder $decoder
@@ -604,40 +669,42 @@ proc shape_print {wire} {
   return [lsort $shapes]
 }
 
-# DETAILED ROUTING
-# A repair that changes no pin shape (Vt swaps only) leaves nothing to
-# reroute, and the detailed router is not started. ECO_ROUTE 0 stops a
-# round that needs new wires, for a stage that must keep every wire.
-# On the whole database the router checks and rips up the kept wires too:
-# on round 2 it took 26 minutes and 28 GB an iteration, found markers in
-# kept wires that never cleared, and stopped on pins of kept nets without
-# an access point (DRT-1231, runs/eco_routing.rst). So the rerouted nets
-# are routed in a session of their own (eco/route_nets.tcl), in which
-# every other net is fixed special metal, and their wires are copied back.
-# Where the router finds a pin without an access point, the nets wired
-# within ECO_ACCESS_MARGIN of its cell lose their wires and are routed too,
-# up to ECO_ROUTE_ATTEMPTS times.
+# Box of a wire's segments and vias.
+proc wire_box {wire} {
+  set box {}
+  foreach shape [path_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      set corners [list $x $y $x $y]
+    } else {
+      set corners [lrange $shape 2 5]
+    }
+    if {![llength $box]} { set box $corners; continue }
+    lassign $box x0 y0 x1 y1
+    lassign $corners a0 b0 a1 b1
+    set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+  }
+  return $box
+}
+
+proc overlap {box other} {
+  lassign $box x0 y0 x1 y1
+  lassign $other a0 b0 a1 b1
+  return [expr {$x1 >= $a0 && $x0 <= $a1 && $y1 >= $b0 && $y0 <= $b1}]
+}
+
+# Wired nets with a shape within `margin` of a cell.
 proc nets_near {inst margin} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
+  set bounds [$inst getBBox]
+  set box [list [expr {[$bounds xMin] - $margin}] [expr {[$bounds yMin] - $margin}] \
+    [expr {[$bounds xMax] + $margin}] [expr {[$bounds yMax] + $margin}]]
   set found {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-    set bounds [[$net getWire] getBBox]
-    if {$bounds eq "NULL"} continue
-    if {[$bounds xMax] < $x0 || [$bounds xMin] > $x1 || [$bounds yMax] < $y0 || [$bounds yMin] > $y1} continue
     foreach shape [path_shapes [$net getWire]] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind via x y
-        set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
-      } else {
-        lassign $shape kind layer sx0 sy0 sx1 sy1
-        set inside [expr {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1}]
-      }
-      if {$inside} {
+      set corners [expr {[lindex $shape 0] eq "via" ? [lrange $shape 2 3] : [lrange $shape 2 5]}]
+      if {[llength $corners] == 2} { lappend corners {*}$corners }
+      if {[overlap $box $corners]} {
         dict set found [$net getName] $net
         break
       }
@@ -646,13 +713,9 @@ proc nets_near {inst margin} {
   return $found
 }
 
-# A marker between a rerouted net and a held wire stays, since the held
-# wire cannot move. Such held nets (three in the first run of round 2, with
-# shorts and end-of-line spacing on M2 beside new buffers) lose their wires
-# and are routed in the next attempt. A net with a non-default rule is not
-# freed, since its rule would be lost in the copy.
-proc free_marker_nets {markers} {
-  set freed 0
+# The held nets in markers that also name a rerouted net.
+proc held_in_markers {markers} {
+  set found {}
   foreach marker $markers {
     lassign $marker type nets box
     set mine 0
@@ -665,38 +728,59 @@ proc free_marker_nets {markers} {
       set net [$::block findNet $name]
       if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
       if {$net eq "NULL"} { error "marker names net $name, which is not in the database" }
-      if {[$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
-      if {![llength [$net getGuides]]} { error "held net $name has no route guide to route it again" }
-      odb::dbWire_destroy [$net getWire]
-      dict set ::rerouted [$net getName] $net
-      reroute_reason $net "router marker"
-      summary "router marker: %s between %s, held net %s loses its wires" $type [join $nets ", "] [$net getName]
-      incr freed
+      dict set found [$net getName] [list $type [join $nets ", "]]
     }
   }
-  return $freed
+  return $found
 }
 
+# DETAILED ROUTING
+# A repair that changes no pin shape (Vt swaps only) leaves nothing to
+# reroute, and the detailed router is not started. ECO_ROUTE 0 stops a
+# round that needs new wires, for a stage that must keep every wire.
+# On the whole database the router checks and rips up the kept wires too:
+# on round 2 it took 26 minutes and 28 GB an iteration, found markers in
+# kept wires that never cleared, and stopped on pins of kept nets without
+# an access point (DRT-1231, runs/eco_routing.rst). So the rerouted nets
+# are routed in a session of their own (eco/route_nets.tcl), in which
+# every other net is fixed special metal, and their wires are copied back.
+# The router does not judge corner spacing against special wires (14
+# corner-spacing markers in sign-off on round 2's first run, each between
+# a new wire and a held one). So each attempt is followed by the router's
+# check of the copied result around every rerouted net
+# (eco/check_routes.tcl), and a held net named with a rerouted one, there
+# or in the router's own markers, stays an ordinary net with its wire in
+# the next attempt, which the router may rip up and route again. Nets wired
+# within ECO_ACCESS_MARGIN of a cell whose pin has no access point lose
+# their wires. There are at most ECO_ROUTE_ATTEMPTS attempts.
 if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
   write_db $::env(RESULTS_DIR)/eco_unrouted.odb
   error "[dict size $rerouted] nets need new wires, and ECO routing is off (ECO_ROUTE)"
 } elseif {[dict size $rerouted]} {
-  set attempts [setting ECO_ROUTE_ATTEMPTS 4]
-  set access_margin [expr {int([setting ECO_ACCESS_MARGIN 0.5] * [$block getDbUnitsPerMicron])}]
+  set attempts [setting ECO_ROUTE_ATTEMPTS 8]
+  set units [$block getDbUnitsPerMicron]
+  set access_margin [expr {int([setting ECO_ACCESS_MARGIN 0.5] * $units)}]
+  set check_margin [expr {int([setting ECO_CHECK_MARGIN 1.0] * $units)}]
   set threads [setting ECO_ROUTE_THREADS $::env(NUM_CORES)]
   set access 0
-  set by_marker 0
+  set near {}
   set before [wire_prints]
   set ::env(ECO_ROUTE_IN) $::env(RESULTS_DIR)/eco_route_in.odb
   set ::env(ECO_ROUTE_NETS) $::env(RESULTS_DIR)/eco_route_nets.txt
+  set ::env(ECO_ROUTE_NEAR) $::env(RESULTS_DIR)/eco_route_near.txt
   set ::env(ECO_ROUTE_OUT) $::env(RESULTS_DIR)/eco_route_out.odb
   set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/eco_route_drc.rpt
   set ::env(ECO_ROUTE_ITERATIONS) $route_iterations
+  set ::env(ECO_CHECK_IN) $::env(RESULTS_DIR)/eco_check_in.odb
+  set ::env(ECO_CHECK_BOXES) $::env(RESULTS_DIR)/eco_check_boxes.txt
+  set ::env(ECO_CHECK_DRC) $::env(REPORTS_DIR)/eco_check_drc.rpt
   for {set attempt 1} {1} {incr attempt} {
     write_db $::env(ECO_ROUTE_IN)
-    set file [open $::env(ECO_ROUTE_NETS) w]
-    puts $file [join [dict keys $rerouted] "\n"]
-    close $file
+    foreach {name list} [list $::env(ECO_ROUTE_NETS) $rerouted $::env(ECO_ROUTE_NEAR) $near] {
+      set file [open $name w]
+      puts $file [join [dict keys $list] "\n"]
+      close $file
+    }
     file delete -force $::env(ECO_ROUTE_OUT) $::env(ECO_ROUTE_DRC)
     set log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
     set start [clock seconds]
@@ -705,55 +789,114 @@ if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
     set file [open $log]
     set text [read $file]
     close $file
-    summary "routing attempt %d: %d nets, %s after %d s at %d threads" $attempt [dict size $rerouted] \
-      [expr {$failed ? "stopped" : "done"}] [expr {[clock seconds] - $start}] $threads
+    summary "routing attempt %d: %d nets, %d held as ordinary nets, %s after %d s at %d threads" $attempt \
+      [dict size $rerouted] [dict size $near] [expr {$failed ? "stopped" : "done"}] [expr {[clock seconds] - $start}] \
+      $threads
     foreach {line held} [regexp -all -inline -line {^ECO ROUTE held nets: (.*)$} $text] {
-      summary "routing attempt %d: held %s" $attempt $held
+      summary "routing attempt %d: held as special %s" $attempt $held
     }
     foreach {line count} [regexp -all -inline -line {Number of violations = ([0-9]+)\.} $text] {
       summary "routing attempt %d: %d violations after an iteration" $attempt $count
     }
     foreach {line memory} [regexp -all -inline -line {peak = ([0-9.]+) \(MB\)} $text] {}
     if {[info exists memory]} { summary "routing attempt %d: peak memory %.0f MB" $attempt $memory }
-    if {!$failed} {
-      set freed [free_marker_nets [read_markers $::env(ECO_ROUTE_DRC)]]
-      if {!$freed || $attempt >= $attempts} break
-      incr by_marker $freed
+
+    if {$failed} {
+      set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+      if {![llength $pins] || $attempt >= $attempts} {
+        write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+        error "ECO routing stopped, see $log"
+      }
+      foreach {line pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "DRT-1231 names pin $pin, which is not in the database" }
+        set freed 0
+        dict for {name net} [nets_near $inst $access_margin] {
+          if {[dict exists $rerouted $name]} continue
+          if {![llength [$net getGuides]]} { error "net $name beside $pin has no route guide to route it again" }
+          odb::dbWire_destroy [$net getWire]
+          dict set rerouted $name $net
+          dict unset near $name
+          reroute_reason $net "pin access"
+          incr access
+          incr freed
+        }
+        summary "pin access: %s has no access point, %d wired nets beside its cell lose their wires" $pin $freed
+        if {!$freed} { error "DRT-1231 on pin $pin, and no net beside its cell is left to free" }
+      }
       continue
     }
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || $attempt >= $attempts} {
-      write_db $::env(RESULTS_DIR)/eco_unrouted.odb
-      error "ECO routing stopped, see $log"
+
+    # Wires back from the routing session. A held net that the router
+    # changed joins the rerouted ones.
+    set routed_block [open_block $::env(ECO_ROUTE_OUT)]
+    dict for {name net} $rerouted {
+      set source [$routed_block findNet $name]
+      if {$source eq "NULL" || [$source getWire] eq "NULL"} { error "net $name came back from routing without wires" }
+      copy_wire [$source getWire] $net
+      if {[shape_print [$net getWire]] ne [shape_print [$source getWire]]} { error "net $name: wire copied wrongly" }
     }
-    foreach {line pin} $pins {
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-      if {$inst eq "NULL"} { error "DRT-1231 names pin $pin, which is not in the database" }
-      set freed 0
-      dict for {name net} [nets_near $inst $access_margin] {
-        if {[dict exists $rerouted $name]} continue
-        if {![llength [$net getGuides]]} { error "net $name beside $pin has no route guide to route it again" }
-        odb::dbWire_destroy [$net getWire]
-        dict set rerouted $name $net
-        reroute_reason $net "pin access"
-        incr access
-        incr freed
+    dict for {name print} $near {
+      set net [$block findNet $name]
+      set source [$routed_block findNet $name]
+      if {$source eq "NULL" || [$source getWire] eq "NULL"} { error "held net $name came back from routing without wires" }
+      if {[shape_print [$source getWire]] eq $print} continue
+      copy_wire [$source getWire] $net
+      dict set rerouted $name $net
+      dict unset near $name
+      reroute_reason $net "router marker"
+    }
+    odb::dbDatabase_destroy [$routed_block getDataBase]
+    set markers [read_markers $::env(ECO_ROUTE_DRC)]
+
+    # The router's check of the copied wires, in boxes around the rerouted
+    # nets, overlapping boxes merged.
+    set boxes {}
+    dict for {name net} $rerouted {
+      lassign [wire_box [$net getWire]] x0 y0 x1 y1
+      set box [list [expr {$x0 - $check_margin}] [expr {$y0 - $check_margin}] \
+        [expr {$x1 + $check_margin}] [expr {$y1 + $check_margin}]]
+      set merged 1
+      while {$merged} {
+        set merged 0
+        set kept {}
+        foreach other $boxes {
+          if {[overlap $box $other]} {
+            lassign $box x0 y0 x1 y1
+            lassign $other a0 b0 a1 b1
+            set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+            set merged 1
+          } else {
+            lappend kept $other
+          }
+        }
+        set boxes $kept
       }
-      summary "pin access: %s has no access point, %d wired nets beside its cell lose their wires" $pin $freed
-      if {!$freed} { error "DRT-1231 on pin $pin, and no net beside its cell is left to free" }
+      lappend boxes $box
+    }
+    write_db $::env(ECO_CHECK_IN)
+    set file [open $::env(ECO_CHECK_BOXES) w]
+    puts $file [join $boxes "\n"]
+    close $file
+    set start [clock seconds]
+    if {[catch {exec [setting OPENROAD_EXE openroad] -no_init -no_splash -exit -threads $threads \
+        eco/check_routes.tcl > $::env(LOG_DIR)/6_0_eco_check_$attempt.log 2>@1}]} {
+      error "the check of the routed ECO nets failed, see $::env(LOG_DIR)/6_0_eco_check_$attempt.log"
+    }
+    set checked [read_markers $::env(ECO_CHECK_DRC)]
+    summary "routing attempt %d: router's check in %d boxes, %d markers, in %d s" $attempt [llength $boxes] \
+      [llength $checked] [expr {[clock seconds] - $start}]
+
+    set held [held_in_markers [concat $markers $checked]]
+    if {![dict size $held] || $attempt >= $attempts} break
+    dict for {name marker} $held {
+      summary "routing attempt %d: %s between %s, held net %s stays an ordinary net" $attempt {*}$marker $name
+      dict set near $name [shape_print [[$block findNet $name] getWire]]
     }
   }
 
-  # Wires back from the routing session
-  set routed_block [open_block $::env(ECO_ROUTE_OUT)]
-  dict for {name net} $rerouted {
-    set source [$routed_block findNet $name]
-    if {$source eq "NULL" || [$source getWire] eq "NULL"} { error "net $name came back from routing without wires" }
-    copy_wire [$source getWire] $net
-    if {[shape_print [$net getWire]] ne [shape_print [$source getWire]]} { error "net $name: wire copied wrongly" }
-  }
   set changed 0
   dict for {name print} [wire_prints] {
     if {[dict exists $rerouted $name] || [dict get $before $name] eq $print} continue
@@ -762,18 +905,35 @@ if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
   }
   if {$changed} { error "$changed kept nets changed their wires" }
 
-  # Every marker of the routing session fails the round, since every kept
-  # wire was fixed metal there.
-  set markers [read_markers $::env(ECO_ROUTE_DRC)]
-  summary "routing: %d markers after at most %d iterations" [llength $markers] $route_iterations
-  foreach marker [lrange $markers 0 19] {
+  # The router's markers and the check's markers that name a rerouted net
+  # fail the round. The check's other markers lie in kept wires alone.
+  set own {}
+  set kept {}
+  foreach marker [concat $markers $checked] {
+    lassign $marker type nets box
+    set mine 0
+    foreach name $nets {
+      if {[dict exists $rerouted $name]} { set mine 1 }
+    }
+    if {$mine} { lappend own $marker } else { dict incr kept $type }
+  }
+  summary "routing: %d markers on rerouted nets after %d attempts" [llength $own] $attempt
+  dict for {type count} $kept {
+    summary "routing: %d markers of %s on kept wires only" $count $type
+  }
+  foreach marker [lrange $own 0 19] {
     summary "routing: marker %s on %s at %s" {*}$marker
   }
-  if {[llength $markers] || ![design_is_routed]} {
+  if {[llength $own] || ![design_is_routed]} {
     write_db $::env(RESULTS_DIR)/eco_unrouted.odb
     error "ECO routing is not clean"
   }
-  summary "nets rerouted: %d, %d touched by the repair, %d freed for pin access, %d freed for router markers" \
+  set by_marker 0
+  dict for {name net} $rerouted {
+    set reason [odb::dbStringProperty_find $net eco_reroute]
+    if {[$reason getValue] eq "router marker"} { incr by_marker }
+  }
+  summary "nets rerouted: %d, %d touched by the repair, %d freed for pin access, %d moved beside router markers" \
     [dict size $rerouted] [expr {[dict size $rerouted] - $access - $by_marker}] $access $by_marker
 } else {
   summary "routing: no net to reroute, every A0 wire kept, detailed routing skipped"

@@ -15,6 +15,9 @@ set ::env(ECO_SLEW_MARGIN) 12
 set ::env(ECO_CAP_MARGIN) 10
 set ::env(ECO_HOLD_MARGIN) 8
 set ::env(ECO_HOLD_SETUP_MARGIN) 8
+# Paths from input ports read 5.5 ps more hold here than in sign-off (10.3
+# against 4.8 ps on tp_dmd_addr[34] at FF), so they are repaired to 14 ps.
+set ::env(ECO_PORT_HOLD_MARGIN) 14
 set ::env(ECO_ROUTE) 1
 set ::env(ECO_BUDGET) 1
 

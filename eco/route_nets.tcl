@@ -1,24 +1,32 @@
 read_db $::env(ECO_ROUTE_IN)
 set block [ord::get_db_block]
 
-set file [open $::env(ECO_ROUTE_NETS)]
-set routed {}
-foreach name [split [string trim [read $file]] "\n"] { dict set routed $name 1 }
-close $file
+proc read_names {path} {
+  set file [open $path]
+  set names {}
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name ne ""} { dict set names $name 1 }
+  }
+  close $file
+  return $names
+}
+set routed [read_names $::env(ECO_ROUTE_NETS)]
+set near [read_names $::env(ECO_ROUTE_NEAR)]
 
 source eco/wire_shapes.tcl
 
 # HELD NETS AS SPECIAL WIRES
 # Every other signal and clock net becomes a special net whose wires are
 # special boxes of the same shapes, so that the detailed router reads them
-# as fixed metal. It then routes only the nets in the list and can neither
+# as fixed metal. It then routes only the nets in the lists and can neither
 # rip up nor report the wires that are held. The route guides of held nets
-# go too, since the router takes a guide as a net to route.
+# go too, since the router takes a guide as a net to route. The nets of
+# the second list keep their wires and guides as ordinary nets.
 set held 0
 set boxes 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[dict exists $routed [$net getName]]} continue
+  if {[dict exists $routed [$net getName]] || [dict exists $near [$net getName]]} continue
   $net clearGuides
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
@@ -36,7 +44,7 @@ foreach net [$block getNets] {
   incr held
 }
 puts "ECO ROUTE held nets: $held, as $boxes special boxes"
-puts "ECO ROUTE nets to route: [dict size $routed]"
+puts "ECO ROUTE nets to route: [dict size $routed], held as ordinary nets: [dict size $near]"
 
 # Access points of the earlier routing are cleared. The router replaces
 # them after routing, and with those of the held nets' pins still in the

@@ -335,9 +335,9 @@ report-routed: $(A0_DB)
 # which the stock final steps run. At A0 it swaps LVT cells on the paths that
 # miss the margin for their SLVT twins, which keep every pin shape, so no net
 # is routed again. Hold is repaired with no margin, and a hold buffer, which
-# one build of A0 run 2 needed, stops the stage, since the detailed router
-# cannot yet route an ECO's nets on this design (runs/eco_routing.rst).
-FLOW_ECO_INPUTS = eco/repair.tcl
+# one build of A0 run 2 needed, stops the stage, so that the A0 database
+# keeps every wire of its own routing.
+FLOW_ECO_INPUTS = eco/repair.tcl eco/route_nets.tcl eco/check_routes.tcl eco/wire_shapes.tcl scripts/open_block.tcl
 ORFS_ECO        = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/global_route.stamp flow-inputs

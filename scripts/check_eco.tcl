@@ -109,8 +109,8 @@ proc run_checks {} {
   # A net whose pins are the same in both keeps its wire exactly, unless the
   # ECO rerouted it and wrote down why (the net property eco_reroute): its
   # pins were touched, it was freed because the detailed router found no
-  # access point on a pin beside it, or its wire held a router marker with
-  # a rerouted net. A net with other pins needs a reason too. A session that orders the wires drops the detailed
+  # access point on a pin beside it, or the router moved it after a marker
+  # between it and a rerouted net. A net with other pins needs a reason too. A session that orders the wires drops the detailed
   # router's patches, and changes wires without a reason.
   set a0_nets [signal_wires $a0]
   set b0_nets [signal_wires $b0]
