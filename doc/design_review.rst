@@ -323,10 +323,11 @@ measured before and after on the same placement or in the next A0 run.
      - The closure ECO and the B0 rounds read the start's SPEF and repair
        by Vt swaps made before incremental routing starts, which keep every
        wire. A macro input that misses hold takes its clock earlier through
-       SLVT buffers on the macro's own clock line. A round that would need
-       new wires stops unless it asks for ECO routing, which reroutes a net
-       whose pin has no access point and is so far a trial, since the
-       router stopped again on another pin. Sizing and buffering after
-       routing are out of the rounds until a routed round finishes.
+       SLVT buffers on the macro's own clock line. A round that needs new
+       wires routes them in a session of its own with every other net held
+       as special metal, checks the copied wires with the router's checker,
+       and routes again, as ordinary nets, the held nets named in a marker
+       with a new wire. Round 2 adds its buffers that way.
      - ``make check-eco`` (``signal_wires``, seen to fail on the trial that
-       extracted and on a planted removed wire), ``runs/eco_routing.rst``
+       extracted and on a planted removed wire), ``runs/eco_routing.rst``,
+       sign-off of round 2 (``runs/b0_rounds.rst``)

@@ -833,14 +833,12 @@ routed A0 database, and has its own targets: ``clk`` at 1.111 ns and
 records. The lookup loop estimate leaves about +107 ps at 1.111 ns before
 routing, which is why we expect Vt swaps and sizing to be enough.
 
-The rounds as built swap Vt only, which keeps every wire, and ``make
-check-eco`` holds that every net keeps its wire unless the ECO rerouted it
-and recorded why. Sizing and buffers need the detailed router on the
-routed database. The ECO script can start it and reroute a net whose pin
-has no access point, but on this design the router stopped again on
-another scan pin in a later iteration, after more than an hour at 28 GB
-(``runs/eco_routing.rst``), so the round with new cells is a trial outside
-``make b0``. On A0 run 2 one round of 601 swaps met 1.111 ns.
+Round 1 swaps Vt only, which keeps every wire, and ``make check-eco``
+holds that every net keeps its wire unless the ECO rerouted it and
+recorded why. Round 2 adds buffers for margin, and its new nets are routed
+in a session of their own in which every other net is held as fixed
+metal, then checked with the router's checker around every new wire
+(``runs/eco_routing.rst``). On A0 run 2 one round of 601 swaps met 1.111 ns.
 
 What rests on estimates
 -----------------------

@@ -72,24 +72,101 @@ cycles with no difference, as for A0 (``runs/closure_diagnosis.rst``).
 8,573.2 um2, macros and grid unchanged, 61,934 nets with the same wires),
 and so did the scan shift of the B0 netlist and ``make check-views-b0``.
 
+Round 2
+-------
+
+``eco/round2.tcl`` on round 1, for margin only: design repair on every
+net whose loads see more than 290 ps (aiming 12% inside 320 ps, since the
+new wires are estimated until the final extraction), hold repair to 8 ps
+at FF, a hold buffer beside the endpoint of every path from an input port
+that the session reads under 14 ps at FF (``runs/eco_routing.rst`` gives
+the 5.5 ps by which this session reads port paths better than sign-off),
+and Vt swaps on setup paths under 10 ps, of which there were none. The new
+nets are routed with every other wire held. It ran as run t4a on a copy of
+release 1.0's round 1 (A0 run 2, commit ``b40d1ae``) with the A0 route
+guides put back by net name, from the scripts of commit ``858b285`` with
+at most five routing attempts (the make rule allows eight; the run used
+four), at 12 threads:
+
+.. code-block:: text
+
+    ECO slew before design repair: slew 317.1 ps on net net8441, driven by place8444/Y (BUFx5_ASAP7_75t_SL)
+    ECO slew after design repair: 0 nets with a load over 290 ps
+    ECO hold before repair: endpoints under 8.0 ps of hold at FF: 7 scan inputs, 0 from input ports, 0 macro inputs, 0 other
+    ECO hold from input ports: 16 buffers at BUFx2_ASAP7_75t_L under 14.0 ps at FF, 0 endpoints left for setup
+    ECO cells: 25 added, 2.3 um2, 0.03% of the A0 cell area (under 2%); 0 resized
+    ECO moved: 0 instances, 0.00% of 60963 (under 5%)
+    ECO SLVT share: 9.8% of 60988 cells (at most 35%)
+    ECO routing: 0 markers on rerouted nets after 4 attempts
+    ECO nets rerouted: 73, 50 touched by the repair, 0 freed for pin access, 23 moved beside router markers
+
+Design repair buffered two nets (RSZ-0038): net8441, 317.1 ps on its loads
+behind ``place8444`` (``BUFx5_ASAP7_75t_SL``), and one more between 282 and
+290 ps. Of the 23 hold buffers, 7 went on the seven scan endpoints (``SI``)
+under 8 ps, and 16 on paths from input ports (the resizer placed none
+there, since it read them over 8 ps). No driver changed its Vt.
+
+``signoff run`` of the B0 configuration on run t4a's round 2 (its own
+``--out``, six jobs, beside other runs):
+
+.. code-block:: text
+
+    SIGNOFF PASS akermanite_fq_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    slack setup/func/SS 0.010801 ns, u_lookup.demand_addr[20]$_DFF_P_/QN to u_lookup.g_entry[25].u_entry.source[0]$_DFFE_PP_/D
+    slack hold/func/FF 0.006819 ns, scan_in[15] to u_throttle.g_source[4].average[42]$_DFF_P_
+    max slew 0.269863 ns at _064996_/A1 (SS); 0.268742 ns at place8235/A (FF)
+    frozen logic 0 changes, pins 0 changes, outline 0 changes, clock_tree 0 changes
+    goals cells_moved_pct 0 (at most 5)
+    figures cells_added 25, cells_moved 0, cells_resized 601, nets_rerouted 73, router_violations 0, drc_violations 0
+    ir drop/VDD 2.3334 % (at most 3), 16.3 mV at u_waiters.g_bank[3].u_sram.u_macro
+    power total 56.54 mW
+    equiv registers 8898 of 8898 registers' next states proved equal to the synthesised netlist
+    rtl registers 8932 of 8976 registers' next states proved equal to the RTL
+
+Every target of the round is met: hold at FF +6.8 ps (at least +6), slew
+0.270 ns at every corner (at most 0.29), setup +10.8 ps with TNS 0 (at
+least +5), 0.03% of the A0 cell area added (under 2%), no instance moved
+(under 5%), SLVT 9.8% (at most 35%). The worst hold is now a scan input
+port on ``ctl_clk``, which the ECO classes as a scan path and repairs to
+8 ps by its own figures only; the 13 ``tp_dmd_addr`` paths that sign-off
+had read at +4.8 to +5.9 ps on run t3c now carry a hold buffer each. The
+cells_resized figure counts round 1's 601 swaps, since the frozen check
+compares with A0.
+
+Equivalence and the frozen check passed as above, with the same 44 points
+on random cycles against the RTL as round 1. ``make check-eco`` against
+release 1.0's A0 database passed (25 cells and 2.3 um2 added, macros and
+the 63,637 supply shapes unchanged, 61,886 nets with the same wires and 48
+rerouted with a reason, 25 touched and 23 with ``router marker``; the 25
+other rerouted nets are new). The scan shift simulation of round 2's
+netlist passed on all 16 chains, and ``make check-views-b0`` wrote and read
+back round 2's views (VIEWS CHECK PASS). IR drop and power are those of
+round 1 to the digit shown, since 25 buffers add little.
+
 =======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
 round    WNS SS     TNS SS     hold FF   slew       SLVT   cells added           moved   rerouted  verdict
 =======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
 start    -27.2 ps   -3,522 ps  +3.9 ps   0.317 ns   8.8%   n/a                   n/a     n/a       n/a
 1        +10.8 ps   0          +3.9 ps   0.317 ns   9.8%   0 (0.00%)             0 (0%)  0         SIGNOFF PASS
 2 trial  +10.8 ps   0          +8.5 ps   < 0.29 ns  9.8%   9, 1.2 um2 (0.01%)    0 (0%)  19        routing stopped
+2 t3c    +10.8 ps   0          +4.8 ps   0.270 ns   9.8%   9, 1.2 um2 (0.01%)    0 (0%)  21        SIGNOFF FAIL
+2 t4a    +10.8 ps   0          +6.8 ps   0.270 ns   9.8%   25, 2.3 um2 (0.03%)   0 (0%)  73        SIGNOFF PASS
 =======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
 
 The start row is the round's own timing of the A0 database at 1.111 ns;
-the round 1 row is sign-off's. Round 1 met the period, so round 2 was
+the trial row the ECO session's, and the other rows sign-off's. Run t3c
+failed routing and DRC on 14 corner-spacing markers between new and held
+wires (``runs/eco_routing.rst``). Round 1 met the period, so round 2 was
 written for margin only (hold at least +6 ps at FF, slew at most 0.29 ns
 at every corner, setup at least +5 ps).
 
-Round 2 trial
--------------
+First round 2 trial
+-------------------
 
-``eco/trial_round2.tcl`` on round 1 (run r2c in ``runs/eco_routing.rst``)
-put a buffer on each of two nets over 290 ps, among them net8441 (317.1 ps
+``eco/trial_round2.tcl`` (now ``eco/round2.tcl`` without the port hold
+margin) on round 1 (run r2c in ``runs/eco_routing.rst``)
+put a buffer on each of two nets that design repair read over its
+target, among them net8441 (317.1 ps
 on its loads, driven by ``place8444``, a ``BUFx5_ASAP7_75t_SL``), and seven
 hold buffers on the seven scan endpoints under 8 ps at FF. No buffer
 landed on a port input. Its row gives the session's own figures (slew as
@@ -98,5 +175,5 @@ detailed router stopped before the round could be extracted or signed off:
 18 touched nets and one net rerouted for pin access, then DRT-1231 on a
 second pin in the router's third iteration. Equivalence, the frozen check,
 IR drop, the scan shift and the views of round 2 were therefore not run.
-The margins that it aims at stay open: hold at FF +3.9 ps and worst slew
-0.317 ns on release 1.0, against +6 ps and 0.29 ns.
+Run t3c routed the same repair with the routing session, and run t4a the
+same with 16 port hold buffers more.

@@ -219,7 +219,166 @@ Decision
   lists the others, since the router never clears the markers that it
   reads in kept wires. That rule was written after r2c and has not run to
   the end of a routing.
-* Not tried: routing from a DEF in which every kept net is special, so
-  that the router neither rips them up nor needs their access points
-  (the way an ECO was routed on another kit), and a single iteration of
-  the router (``-droute_end_iter 1``).
+* Not tried at the time: routing with every kept net made special, so
+  that the router neither rips them up nor needs their access points, and
+  a single iteration of the router (``-droute_end_iter 1``). The first is
+  the next section.
+
+Routing with every other wire held
+----------------------------------
+
+The router's trouble above comes from routing on the whole database: it
+loads every wire as a net of its own, checks and rips it up, and needs an
+access point on every pin that it passes. ``eco/repair.tcl`` now writes the
+repaired database and the list of nets to reroute, and starts a routing
+session of its own (``eco/route_nets.tcl``). That session turns every other
+signal and clock net into a special net whose special wires have exactly
+the shapes of its wire (path segments, vias and the router's patches), and
+clears their guides and the old access points. The router then sees them
+as fixed metal, reads access points only for the pins of the nets that it
+routes, and can neither move nor report a held wire. Back in the ECO
+session each routed wire is copied into the database by layer, via and pin
+names, and compared with its source shape by shape; a kept wire that
+differs in entry or shape count afterwards fails the round.
+
+A held wire cannot give way, so a marker between it and a new wire stays
+through every iteration. In the first version such held nets lost their
+wires and joined the next attempt. Nets wired within 0.5 um of a cell
+whose pin has no access point (DRT-1231) lose their wires in the same way,
+with the reason ``pin access``; that branch has not run yet, because no
+attempt has stopped there.
+
+The first session ran on a copy of round 1 in which 22 wires near the old
+DRT-1231 pin had been removed: it routed them in two iterations to 0
+violations in 2 minutes and a peak of 4.7 GB at 8 threads, and then
+crashed while writing access points (``dbITerm::setAccessPoint``), which
+clearing the old access points first has cured. The copy then reproduced
+each of the 22 wires shape by shape.
+
+Round 2 on A0 run 2, run t3c, 12 threads, the same repair as r2c:
+
+.. code-block:: text
+
+    ECO nets rerouted: 18 touched by the repair
+    ECO routing attempt 1: 18 nets, done after 637 s at 12 threads
+    ECO router marker: Short between net8785, net13384, held net net8785 loses its wires
+    ECO router marker: Short between net781, net13376, held net net781 loses its wires
+    ECO router marker: Lef58SpacingEndOfLine between _005324_, _031952_, held net _031952_ loses its wires
+    ECO routing attempt 2: 21 nets, done after 446 s at 12 threads
+    ECO routing: 0 markers after at most 10 iterations
+
+============  ==========================================  =========  =========
+attempt       violations after each iteration              time       peak
+============  ==========================================  =========  =========
+1, 18 nets    167, 35, 28, 11, 11, 6, 6, 6, 6, 6          637 s      14.0 GB
+2, 21 nets    160, 28, 16, 5, 5, 0                        446 s      8.8 GB
+============  ==========================================  =========  =========
+
+Each attempt's time includes about two minutes to convert 61,915 held
+nets into 1,358,120 special boxes and 16 s of pin access (4 min 36 s on
+the whole database). The stock final steps ran on the result, and
+``signoff run`` of the B0 configuration on it (its own ``--out``) passed
+every item but one: equivalence, the frozen check, placement, grid, LVS,
+power, IR drop, electrical, slack (36 of 36) and the others passed, and
+routing failed on 14 corner-spacing markers, 4 on M2 and 10 on M3, each
+between a rerouted net and a held one:
+
+.. code-block:: text
+
+    FAIL  routing      5 of 7 items passed, 2458 s
+            fail rules/Corner_Spacing/M2: 4 in .../routing/violations.txt: _023324_ and net13376 at 36.569 76.815 um, ...
+            fail rules/Corner_Spacing/M3: 10 in .../routing/violations.txt: _001165_ and _032274_ at 121.779 74.958 um, ...
+
+The router had reported none of them, so it does not judge corner spacing
+against special wires. The router's own checker (``drt::check_drc``) on
+the result, with every net ordinary, found the same markers in a box
+around net13376. Sign-off also read worst hold at FF +4.8 ps on
+``tp_dmd_addr[34]`` into ``u_lookup.demand_addr[34]``, where the ECO
+session had read more than 8 ps on every path from a port (a separate
+session with both corners, as in the ECO, read +10.3 ps on that path), and
+worst slew 0.270 ns.
+
+Corner spacing against held wires
+---------------------------------
+
+Two changes followed:
+
+* After each attempt the wires are copied back and ``eco/check_routes.tcl``
+  runs ``drt::check_drc`` on the copied result, with every net ordinary and
+  every guide cleared, in boxes 1 um around each rerouted wire (overlapping
+  boxes merged; 7 to 10 s a box and 2 GB). A held net named in a marker
+  with a rerouted net, there or in the router's markers, stays an ordinary
+  net with its wire and guides in the next attempt, so that the router
+  sees its shapes under every rule and may rip it up. If the router
+  changes it, it is copied back with the reason ``router marker``. The
+  round fails on any marker that names a rerouted net after the last of
+  at most eight attempts; markers between kept wires alone are counted and
+  left to sign-off.
+* Paths from input ports get a hold buffer beside their endpoint while the
+  ECO session reads less than 14 ps at FF (6 ps of target, 5.5 ps of the
+  difference to sign-off above, and a guard), kept only where setup stays
+  above 8 ps.
+
+Round 2 on A0 run 2 again, run t4a, 12 threads:
+
+.. code-block:: text
+
+    ECO hold from input ports: 16 buffers at BUFx2_ASAP7_75t_L under 14.0 ps at FF, 0 endpoints left for setup
+    ECO cells: 25 added, 2.3 um2, 0.03% of the A0 cell area (under 2%); 0 resized
+    ECO nets rerouted: 50 touched by the repair
+    ECO routing attempt 1: router's check in 12 boxes, 134 markers, in 117 s
+    ECO routing attempt 1: Corner Spacing between net8902, net13376, held net net8902 stays an ordinary net
+    ECO routing attempt 2: router's check in 6 boxes, 438 markers, in 131 s
+    ECO routing attempt 3: router's check in 6 boxes, 442 markers, in 209 s
+    ECO routing attempt 3: Corner Spacing between _013972_, net8281, held net _013972_ stays an ordinary net
+
+=================  ========================================  =======  ========  ======  ================
+attempt            violations after each iteration           route    check     peak    held nets named
+=================  ========================================  =======  ========  ======  ================
+1, 50 nets         175, 38, 31, 13, 13, 8, 8, 8, 8           767 s    117 s     14.1 GB  17
+2, 50 + 19 held    48, 48, 48, 3, 2, 2, 0                    634 s    131 s     10.5 GB  3
+3, 69 + 3 held     0                                         350 s    209 s     10.2 GB  1
+4, 72 + 1 held     0                                         390 s    191 s     10.1 GB  0
+=================  ========================================  =======  ========  ======  ================
+
+Routing took 48 minutes over four attempts. A held net that the router
+read as an ordinary net counted as rerouted once its copy differed from
+its wire, which the router's own rewrite of each ordinary net's wire can
+cause without a move, so the 23 nets with the reason ``router marker``
+are an upper bound on the nets that it moved. The last check found 492
+markers in its four boxes, none of them naming a rerouted net: 340
+``Lef58EolKeepOut``, 79 metal spacing, 33 end-of-line spacing, 30 corner
+spacing and 10 minimum width, all between kept wires alone. ``signoff
+help layout`` says that a bare ``drt::check_drc`` reports false markers at
+the edges of its tiles, which its own routing check leaves out; we did not
+sort these by position, and sign-off's routing check below is what judges
+them.
+
+On the result of run t4a, ``signoff run`` of the B0 configuration (its
+own ``--out``) passed every item, routing and DRC among them:
+
+.. code-block:: text
+
+    PASS  routing      6 of 6 items passed, 1911 s
+    PASS  lvs          7 of 7 items passed, 518 s
+    PASS  drc          3 of 3 items passed, 2994 s
+    PASS  frozen       4 of 4 items passed, 364 s
+    SIGNOFF PASS akermanite_fq_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``router_violations`` 0 and ``drc_violations`` 0 (25,442 markers in
+the deck's stock rules, which it does not judge, on its 57 windows). The
+round's figures are in ``runs/b0_rounds.rst``.
+
+Decision
+--------
+
+* Round 2 routes with every other net held as special metal, checks the
+  copied wires with the router's checker, and keeps the held nets named
+  with new wires as ordinary nets for the next attempt. It is
+  ``eco/round2.tcl`` and part of ``make b0`` and ``make signoff``.
+* The branch that frees nets beside a pin without access point has not
+  run. A held net with a non-default rule that the router changes is
+  copied with its rule; that case has not run either.
+* Each attempt writes and reads the whole database several times and
+  converts 62,000 nets into special wires; on the first 22-net test that
+  took 88 s of the session's 207 s outside the router.

@@ -47,6 +47,10 @@ B0 round 1                 release       +10.8     0         +3.9   n/r       0 
 B0 round 2 trial r2b      ECO route     +10.8     0         +8.5   n/r       n/r  8,574      eco_routing.rst
 B0 round 2 on A0 run 2     ECO route     +10.8     0         +8.5   n/r       471  8,574      eco_routing.rst
 release 1.1 build          detail route  n/r       n/r       n/r    0         n/r  8,573      route_repeat.rst
+B0 round 2, t3c            ECO route     +10.8     0         +8.5   n/r       0    8,574      eco_routing.rst
+B0 round 2, t3c            sign-off      +10.8     0         +4.8   n/r       14   8,574      eco_routing.rst
+B0 round 2, t4a            ECO route     +10.8     0         +8.5   n/r       0    8,576      eco_routing.rst
+B0 round 2, t4a            sign-off      +10.8     0         +6.8   n/r       0    8,576      b0_rounds.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
@@ -73,4 +77,8 @@ The round 2 rows give the ECO session's timing before routing; none of
 them finished detailed routing (DRT-1231), and the DRC figure of the run
 on A0 run 2 is the router's marker count after its second iteration. The
 release 1.1 build matched A0 run 2 to global routing and was stopped in
-the second iteration of detailed routing.
+the second iteration of detailed routing. The rows of t3c and t4a are
+round 2 routed with every other wire held: their ECO route rows give the
+session's timing and the router's markers on rerouted nets after the last
+attempt, and their sign-off rows the command's timing and its routing
+markers (t3c failed routing and DRC on 14 corner-spacing markers).

@@ -72,16 +72,29 @@ part is traced in ``runs/route_repeat.rst``.
 Release 1.1, not made
 ---------------------
 
-Release 1.1 was to carry a routed B0 round 2. Its build, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone of ``d516826`` with the locked
-limits beside it, started at 03:20 UTC and matched A0 run 2 through global
-routing (``runs/route_repeat.rst``). It was stopped at 04:56 in the second
-iteration of detailed routing, to give the machine to round 2. With a
-routed round the build would have taken about five hours, more than was
-left, and a round's router and a build's router (28 GB and 26 GB) do not
-fit side by side in the machine's 47 GB. Round 2 then ran on A0 run 2's own
-round 1 and did not finish routing (``runs/eco_routing.rst``), so round 2
-left ``make signoff`` and there is no release 1.1.
+Release 1.1 is to carry B0 round 2, whose new nets the ECO stage can now
+route (``runs/eco_routing.rst``). Its build has not been made:
+
+* A first build, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+  of ``d516826`` with the locked limits beside it, started at 03:20 UTC
+  on the previous day and matched A0 run 2 through global routing
+  (``runs/route_repeat.rst``). It was stopped at 04:56 in the second
+  iteration of detailed routing, to give the machine to round 2, which
+  then did not finish routing.
+* A second, in a clean clone of ``288a6b0`` (the first version of the
+  routing session), started at 08:48 UTC. Its detailed router was killed by
+  the kernel at 09:39, 50 minutes in, while a whole-die run of the
+  router's checker (18.5 GB, stopped at once) ran beside it and two ECO
+  trials. That version of round 2 also missed the corner-spacing markers
+  that sign-off found on run t3c, so the build could not have passed.
+* The scripts of ``858b285`` route round 2 cleanly and sign off on
+  release 1.0's round 1 (run t4a, ``runs/b0_rounds.rst``). A clean ``make
+  signoff`` with them takes about four hours here (two to route A0, about
+  70 minutes for round 2 with four routing attempts, and the sign-off runs),
+  which did not fit the time left before this landing.
+
+So the release record and the README keep release 1.0, and give round 2's
+figures from run t4a, which ran outside ``make signoff``.
 
 DRC on other windows
 --------------------
@@ -124,5 +137,6 @@ CI
 With the sign-off subset and the reset check run as background jobs
 beside the flow, ``.ci/run`` took 584 s on an otherwise idle machine, with
 an empty HOME in a fresh clone of commit ``80dfd4d``, against 1,196 s at
-commit ``511271e``, when they ran one after another.
+commit ``511271e``, when they ran one after another. The CI run after the
+landing of commit ``ade6404`` passed in 517 s.
 

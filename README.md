@@ -21,52 +21,59 @@ stage inputs up to routing are unchanged) gave **SIGNOFF PASS** for
 (B0, 900 MHz, 28 passed), and every one of our own checks in that target
 passed. The A0 database is A0 run 2's routed design after the closure ECO,
 which swapped 164 cells for their SLVT twins with every wire kept
-(`runs/a0_run2.rst`); B0 is one ECO round on it, 601 more swaps, no cell
-added or moved (`runs/b0_rounds.rst`). `signoff/pending` is empty. A
+(`runs/a0_run2.rst`); B0 round 1 is one ECO round on it, 601 more swaps, no
+cell added or moved (`runs/b0_rounds.rst`). `signoff/pending` is empty. A
 later rebuild of commit `511271e` ran `make signoff` once from a clean
 checkout with the locked limits beside it and gave SIGNOFF PASS on both
 (29 and 30 checks, the lock check among them), with figures a few
 picoseconds apart from A0 run 2's after detailed routing, which does not
 repeat between builds here (`runs/route_repeat.rst`).
 
-The ECO stage can route the nets that a round touches (`eco/repair.tcl`
-with `ECO_ROUTE=1`), but on this design the detailed router has not yet
-finished such a route: it stops with DRT-1231 on scan pins of untouched
-throttle flops, again in later iterations after the named net is rerouted
-(`runs/eco_routing.rst`). A second B0 round for hold and slew margin
-therefore stays a trial (`make b0-trial_round2`), and there is no release
-1.1.
+The ECO stage now routes the nets that a round adds or changes: a routing
+session of its own holds every other net as fixed special metal, the
+router's checker then looks at the copied wires, and a held net named in a
+marker with a new wire is routed again as an ordinary net
+(`runs/eco_routing.rst`). B0 round 2 (`eco/round2.tcl`) uses it to widen
+the thin margins with 25 new cells. Run on release 1.0's round 1 with the
+scripts of commit `858b285`, it gave **SIGNOFF PASS** for
+`akermanite_fq_b0` (30 checks passed) and met every target of the round
+(`runs/b0_rounds.rst`). `make b0` and `make
+signoff` now include round 2, but `make signoff` has not been run on them
+from a clean checkout, so there is no release 1.1 yet: with a routed round
+the target takes about four hours here.
 
 ## Targets and results
 
 A0 figures are from A0 run 2 (`runs/a0_run2.rst`): the frozen RTL of
 commit `cb2a37f` through the flow of commit `fbb28d7` to routing and of
 commit `b40d1ae` from the final stage on, in a clean clone, timed by `signoff
-run` (SS, 5% OCV, extracted parasitics). B0 figures are from round 1 on
-that database (`runs/b0_rounds.rst`), in the same clone. Figures in
-brackets are those of the rebuild of `511271e` where they differ, which
-shows the spread between two builds.
+run` (SS, 5% OCV, extracted parasitics). Figures in brackets are those of
+the rebuild of `511271e` where they differ, which shows the spread between
+two builds. B0 figures are from round 2 (run t4a, `runs/b0_rounds.rst`):
+round 1 of that clone (601 Vt swaps, released as 1.0) and round 2 by the
+scripts of commit `858b285`, timed by `signoff run` on round 2's
+database; round 1's own figures are given where round 2 changed them.
 
 | target | specification | A0, 865 MHz | B0, 900 MHz |
 |---|---|---|---|
-| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup +16.5 ps (+14.2 ps) | setup +10.8 ps (+10.4 ps) |
-| hold | 8 ps uncertainty, met at FF | +3.9 ps on a scan path (+3.6 ps, `tp_dmd_addr[34]`) | +3.9 ps (+3.8 ps) |
+| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup +16.5 ps (+14.2 ps) | setup +10.8 ps, TNS 0 |
+| hold | 8 ps uncertainty, met at FF | +3.9 ps on a scan path (+3.6 ps, `tp_dmd_addr[34]`) | +6.8 ps, `scan_in[15]` (round 1: +3.9 ps) |
 | control clock | half the core clock, synchronous | no miss on ctl_clk paths; mean insertion 25.9 ps after clk's at SS, 8.1 ps at FF (final extraction) | tree frozen |
 | clock skew | targets in `doc/plan.rst` | clk register arrivals spread 100.6 ps at SS, 57.8 ps at FF (final extraction); gated and free means 2.5 ps apart at SS (flow, global route) | tree frozen |
-| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner (worst slew 0.317 ns at FF against 0.32 (0.301 ns at SS)) | pass (worst slew 0.317 ns at FF) |
+| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner (worst slew 0.317 ns at FF against 0.32 (0.301 ns at SS)) | pass (worst slew 0.270 ns at SS; round 1: 0.317 ns) |
 | scan shift | 100 MHz, full scan, 16 chains | 8,898 scan flops; shift simulation passes through all chains of the final netlist | passes on the B0 netlist |
 | outline | 1.3 to 1 at 52%, die 26,100 to 26,650 um2 | die 143.424 x 185.76 um (26,642 um2), 51.9% at floorplan, 53.3% after routing | frozen |
 | pins | tp_ and db_ west, ms_ east, control south | floorplan check passes | frozen |
-| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band; detailed routing 0 violations | frozen, every wire kept |
+| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band; detailed routing 0 violations | frozen; 73 nets rerouted, 61,886 A0 wires kept; 0 router markers |
 | SLVT share | at most 35% of cells | 8.8% | 9.8% |
 | static IR drop | 3% per rail | 2.26% VDD, 1.77% VSS, at the waiter macros (estimate: SRAM power from the specification's figures) | 2.33% VDD, 1.82% VSS (estimate) |
 | power | | 55.0 mW on the workload (estimate) | 56.5 mW on the workload at 900 MHz (estimate) |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 57 of 285 windows; with four more seeds 155 windows, every draw passing, `runs/release.rst`) | pass |
-| cells | about 50,000 | 58,630 synthesized, 60,963 placed and routed, 2,514 of them hold buffers | no cell added, 601 swapped (478), 0.00% added area, 0% moved |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on 57 of 285 windows; with four more seeds 155 windows, every draw passing, `runs/release.rst`) | pass (DRC on 57 of 285 windows) |
+| cells | about 50,000 | 58,630 synthesized, 60,963 placed and routed, 2,514 of them hold buffers | 25 added in round 2 (2.3 um2, 0.03% of the A0 cell area: 2 slew buffers, 7 hold buffers on scan inputs, 16 on port inputs), 601 swapped in round 1 (478 in the rebuild), 0% moved |
 | demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | same RTL |
 | prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | same RTL |
 | fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (round 1 in release 1.0, round 2 in run t4a) |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those figures are estimates, and so are the power and IR drop,
@@ -87,13 +94,21 @@ the RTL except at those 44 points.
 
 Known weaknesses, none of which fails a check:
 
-* Margins are thin and move between builds: hold +3.6 to +3.9 ps at FF
-  (the notes of `signoff help closing` report hold inside a block reading
-  4 to 6 ps worse in flat timing at a top), worst slew 0.301 to 0.317 ns
-  against 0.32 ns.
-* The ECO can only swap Vt. A round that needs new cells cannot finish
-  routing yet (`runs/eco_routing.rst`), and the closure ECO stops if a
-  build needs a hold buffer after routing.
+* Margins at A0 are thin and move between builds: hold +3.6 to +3.9 ps at
+  FF (the notes of `signoff help closing` report hold inside a block
+  reading 4 to 6 ps worse in flat timing at a top), worst slew 0.301 to
+  0.317 ns against 0.32 ns. B0 round 2 widens them for B0 only.
+* The ECO session times paths from input ports 5.5 ps better at FF than
+  sign-off (its port budgets refer to a register chosen for both corners
+  at once), so round 2 gives those paths a margin of 14 ps by its own
+  figures. Scan inputs are classed as scan paths there and get the
+  ordinary 8 ps, and the worst hold in sign-off is such a path.
+* ECO routing converges by attempts: each held net that the router's
+  check names with a new wire is routed again as an ordinary net, and a
+  moved net can meet the next held wire (four attempts and 48 minutes on
+  round 2). The branch that frees nets for a pin without access point
+  has not run.
+* `make signoff` with round 2 has not been run from a clean checkout.
 * Detailed routing does not repeat between builds of the same inputs
   (`runs/route_repeat.rst`), so every figure after it is that of one
   build.
@@ -134,8 +149,7 @@ when the parts ran one after another.
 | `make check-routed`, `make check-routed-bad` | SLVT share, empty M7 bands and clock insertion on the final database, and the same against planted faults |
 | `make report-place`, `make report-congestion`, `make report-routed` | pictures of the placement, the global-route congestion and the routed layout |
 | `make eco` | the closure ECO on the final database (`eco/repair.tcl`), Vt swaps only; its result is the A0 database |
-| `make b0`, `make check-eco`, `make check-eco-bad` | the B0 ECO rounds (`eco/roundN.tcl`) on the A0 database, and our check of added area, macros, grid and wires against A0 (each rerouted net listed with its reason), also against planted faults |
-| `make b0-trial_round2` | a trial round with hold buffers and slew buffering on the last round's database, routed by the detailed router (`eco/trial_round2.tcl`) |
+| `make b0`, `make check-eco`, `make check-eco-bad` | the B0 ECO rounds (`eco/roundN.tcl`) on the A0 database, round 2 with its new nets routed (`eco/route_nets.tcl`, `eco/check_routes.tcl`), and our check of added area, macros, grid and wires against A0 (each rerouted net listed with its reason), also against planted faults |
 | `make report-floorplan` | the floorplan picture |
 | `make signoff` | from a clean checkout: A0 to GDS with its views, the B0 rounds and views, `signoff run` on both configurations and our own checks (several hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make model` | the two Murphi protocol models and their planted faults |
@@ -158,7 +172,7 @@ OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 | `murphi/` | protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/b0/` the B0 period |
 | `flow/` | flow settings and our floorplan, macro, pin, power-grid, scan and clock scripts |
-| `eco/` | the shared ECO repair script, the B0 round scripts and their make rules |
+| `eco/` | the shared ECO repair script, its routing and check sessions, the B0 round scripts and their make rules |
 | `scripts/` | our own checks |
 | `signoff/` | sign-off configurations of A0 (with the locked limits) and B0 (`akermanite_fq_b0`, with its own limits), and `signoff/pending` |
 | `doc/` | plan, interface specification, design review, integration notes, protocol models |
