@@ -143,6 +143,12 @@ netlist passed on all 16 chains, and ``make check-views-b0`` wrote and read
 back round 2's views (VIEWS CHECK PASS). IR drop and power are those of
 round 1 to the digit shown, since 25 buffers add little.
 
+.. image:: b0_round2.png
+   :width: 420
+
+Round 2's GDS, M2 to M7, drawn by ``flow/gds_image.py`` as for A0 run 2. At
+this scale it cannot be told from A0's: 25 cells and 73 nets changed.
+
 =======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
 round    WNS SS     TNS SS     hold FF   slew       SLVT   cells added           moved   rerouted  verdict
 =======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
