@@ -101,9 +101,9 @@ four), at 12 threads:
     ECO nets rerouted: 73, 50 touched by the repair, 0 freed for pin access, 23 moved beside router markers
 
 Design repair buffered two nets (RSZ-0038): net8441, 317.1 ps on its loads
-behind ``place8444`` (``BUFx5_ASAP7_75t_SL``), whose 56 loads now hang on
+behind ``place8444`` (``BUFx5_ASAP7_75t_SL``), 56 of whose loads now hang on
 ``load_slew13379`` (``BUFx16f_ASAP7_75t_L``), and net9458, under 290 ps but
-over the repair's own 12% margin, whose 48 loads hang on ``wire13380`` (the
+over the repair's own 12% margin, 48 of whose loads hang on ``wire13380`` (the
 same cell). Of the 23 hold buffers, 7 went on the seven scan endpoints (``SI``)
 under 8 ps, and 16 on paths from input ports (the resizer placed none
 there, since it read them over 8 ps). No driver changed its Vt.
