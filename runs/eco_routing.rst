@@ -332,14 +332,14 @@ Round 2 on A0 run 2 again, run t4a, 12 threads:
     ECO routing attempt 3: router's check in 6 boxes, 442 markers, in 209 s
     ECO routing attempt 3: Corner Spacing between _013972_, net8281, held net _013972_ stays an ordinary net
 
-=================  ========================================  =======  ========  ======  ================
-attempt            violations after each iteration           route    check     peak    held nets named
-=================  ========================================  =======  ========  ======  ================
-1, 50 nets         175, 38, 31, 13, 13, 8, 8, 8, 8           767 s    117 s     14.1 GB  17
-2, 50 + 19 held    48, 48, 48, 3, 2, 2, 0                    634 s    131 s     10.5 GB  3
-3, 69 + 3 held     0                                         350 s    209 s     10.2 GB  1
-4, 72 + 1 held     0                                         390 s    191 s     10.1 GB  0
-=================  ========================================  =======  ========  ======  ================
+=================  ========================================  =======  ========  =======  ================
+attempt            violations after each iteration           route    check     peak     held nets named
+=================  ========================================  =======  ========  =======  ================
+1, 50 nets         175, 38, 31, 13, 13, 8, 8, 8, 8           767 s    117 s     14.1 GB   17
+2, 50 + 19 held    48, 48, 48, 3, 2, 2, 0                    634 s    131 s     10.5 GB   3
+3, 69 + 3 held     0                                         350 s    209 s     10.2 GB   1
+4, 72 + 1 held     0                                         390 s    191 s     10.1 GB   0
+=================  ========================================  =======  ========  =======  ================
 
 Routing took 48 minutes over four attempts. A held net that the router
 read as an ordinary net counted as rerouted once its copy differed from
@@ -369,6 +369,34 @@ with ``router_violations`` 0 and ``drc_violations`` 0 (25,442 markers in
 the deck's stock rules, which it does not judge, on its 57 windows). The
 round's figures are in ``runs/b0_rounds.rst``.
 
+A larger trial, run t4b
+-----------------------
+
+Run t4b took the scripts of run t4a on the same guided copy of round 1,
+in a build folder of its own at four threads, with a hold margin of
+15 ps and at most 60 setup endpoints (the settings of trial2 above):
+115 cells added and 232 nets rerouted.
+
+=================  ========================================  =======  ========  =======  ================
+attempt            violations after each iteration           route    check     peak     held nets named
+=================  ========================================  =======  ========  =======  ================
+1, 232 nets        91, 17, 20, 12, ...                       2092 s   419 s     15.4 GB   20
+2                  57, 57, 57, 1, 0                          1797 s   killed    11.9 GB   n/r
+=================  ========================================  =======  ========  =======  ================
+
+The router's check of attempt 1 ran in 30 merged boxes and found 276
+markers. The check of attempt 2 was killed by the kernel at 38 GB, and
+the round ended with exit 2. With the 20 named nets added as ordinary
+nets, the boxes around the rerouted wires overlapped and merged into a
+few boxes covering much of the die, and the checker's memory grows with
+the box it checks (a whole-die check took over 18 GB on its own). So the
+stage routes a round of 232 nets, at four threads in about an hour an
+attempt, but its check does not yet scale to it. Checking fixed tiles of
+bounded size, with a halo and keeping each marker in the tile that holds
+its centre, would bound the memory; that was written after the run but
+has not run on a database, and is not in the scripts. The figures above
+are from the run's log, which is not kept in this build area.
+
 Decision
 --------
 
@@ -379,6 +407,10 @@ Decision
 * The branch that frees nets beside a pin without access point has not
   run. A held net with a non-default rule that the router changes is
   copied with its rule; that case has not run either.
+* The router's check merges overlapping boxes, and on a round of a few
+  hundred nets the merged boxes outgrow the machine's memory (run t4b).
+  Until the check works on bounded tiles, a round is kept to tens of
+  nets, as round 2 is.
 * Each attempt writes and reads the whole database several times and
   converts 62,000 nets into special wires; on the first 22-net test that
   took 88 s of the session's 207 s outside the router.

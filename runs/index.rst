@@ -44,13 +44,14 @@ B0 round 1                 ECO           +10.8     0         +3.9   n/r       n/
 B0 round 1                 sign-off      +10.8     0         +3.9   n/r       0    8,573      b0_rounds.rst
 A0 run 2, closure ECO      release       +16.5     0         +3.9   n/r       0    8,573      release.rst
 B0 round 1                 release       +10.8     0         +3.9   n/r       0    8,573      release.rst
-B0 round 2 trial r2b      ECO route     +10.8     0         +8.5   n/r       n/r  8,574      eco_routing.rst
+B0 round 2 trial r2b       ECO route     +10.8     0         +8.5   n/r       n/r  8,574      eco_routing.rst
 B0 round 2 on A0 run 2     ECO route     +10.8     0         +8.5   n/r       471  8,574      eco_routing.rst
 release 1.1 build          detail route  n/r       n/r       n/r    0         n/r  8,573      route_repeat.rst
 B0 round 2, t3c            ECO route     +10.8     0         +8.5   n/r       0    8,574      eco_routing.rst
 B0 round 2, t3c            sign-off      +10.8     0         +4.8   n/r       14   8,574      eco_routing.rst
 B0 round 2, t4a            ECO route     +10.8     0         +8.5   n/r       0    8,576      eco_routing.rst
 B0 round 2, t4a            sign-off      +10.8     0         +6.8   n/r       0    8,576      b0_rounds.rst
+B0 trial t4b               ECO route     n/r       n/r       n/r    n/r       n/r  n/r        eco_routing.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
@@ -82,3 +83,6 @@ round 2 routed with every other wire held: their ECO route rows give the
 session's timing and the router's markers on rerouted nets after the last
 attempt, and their sign-off rows the command's timing and its routing
 markers (t3c failed routing and DRC on 14 corner-spacing markers).
+The t4b row is a trial of 115 cells and 232 nets, whose router's check
+was killed for memory after its second routing attempt; its timing was
+not recorded.
