@@ -131,6 +131,13 @@ cover 155 distinct windows of the 285, so 130 windows of each database
 have not been checked. Each run took 32 to 42 minutes at two to four jobs
 beside other runs.
 
+On run t4a's round 2 database (B0 configuration, ``-D round=round2``
+with run t4a's build as ``b0``), seeds 1 and 2 ran at two jobs each with
+their own ``--out`` and each passed its three items (``SIGNOFF PARTIAL``,
+1 check passed). Seeds 3 and 4 were running when the machine stopped, and
+the logs and windows of all four went with its build area, so the windows
+that they covered are not recorded.
+
 CI
 --
 
