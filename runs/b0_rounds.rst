@@ -159,6 +159,8 @@ start    -27.2 ps   -3,522 ps  +3.9 ps   0.317 ns   8.8%   n/a                  
 2 trial  +10.8 ps   0          +8.5 ps   < 0.29 ns  9.8%   9, 1.2 um2 (0.01%)    0 (0%)  19        routing stopped
 2 t3c    +10.8 ps   0          +4.8 ps   0.270 ns   9.8%   9, 1.2 um2 (0.01%)    0 (0%)  21        SIGNOFF FAIL
 2 t4a    +10.8 ps   0          +6.8 ps   0.270 ns   9.8%   25, 2.3 um2 (0.03%)   0 (0%)  73        SIGNOFF PASS
+1 rel11  n/r        n/r        n/r       n/r        9.7%   0 (0.00%)             0 (0%)  0         n/r
+2 rel11  +13.9 ps   0          +7.6 ps   0.274 ns   9.7%   27, 2.6 um2 (0.03%)   0 (0%)  70        SIGNOFF PASS
 =======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
 
 The start row is the round's own timing of the A0 database at 1.111 ns;
@@ -167,6 +169,14 @@ failed routing and DRC on 14 corner-spacing markers between new and held
 wires (``runs/eco_routing.rst``). Round 1 met the period, so round 2 was
 written for margin only (hold at least +6 ps at FF, slew at most 0.29 ns
 at every corner, setup at least +5 ps).
+
+The rel11 rows are release 1.1's build (``runs/release.rst``), in which
+``make signoff`` ran round 1 (575 Vt swaps) and round 2 on a new A0
+build and signed off round 2 only, so round 1's row gives only what the
+round's log states. Round 2 there met every target: hold +7.6 ps at FF
+(``scan_in[15]``), worst slew 0.274 ns, setup +13.9 ps with TNS 0, 27
+cells (2 slew buffers, 7 hold buffers on scan inputs, 18 on port
+inputs), 0 moved, SLVT 9.7%, 70 nets rerouted in three routing attempts.
 
 First round 2 trial
 -------------------

@@ -52,6 +52,9 @@ B0 round 2, t3c            sign-off      +10.8     0         +4.8   n/r       14
 B0 round 2, t4a            ECO route     +10.8     0         +8.5   n/r       0    8,576      eco_routing.rst
 B0 round 2, t4a            sign-off      +10.8     0         +6.8   n/r       0    8,576      b0_rounds.rst
 B0 trial t4b               ECO route     n/r       n/r       n/r    n/r       n/r  n/r        eco_routing.rst
+release 1.1, A0            detail route  n/r       n/r       n/r    0         0    8,573      release.rst
+release 1.1, A0            sign-off      +10.4     0         +4.2   n/r       0    8,573      release.rst
+release 1.1, B0 round 2    sign-off      +13.9     0         +7.6   n/r       0    8,576      release.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.

@@ -69,32 +69,93 @@ B0 hold at FF               +3.9 ps             +3.8 ps
 IR drop and power matched to the reported digits. Where the two builds
 part is traced in ``runs/route_repeat.rst``.
 
-Release 1.1, not made
----------------------
+Release 1.1
+-----------
 
-Release 1.1 is to carry B0 round 2, whose new nets the ECO stage can now
-route (``runs/eco_routing.rst``). Its build has not been made:
+Release 1.1 is the design built by ``make signoff SIGNOFF_FLAGS=--record``
+in a clean clone of commit ``883cdf8``, with the locked limits beside it,
+in one invocation on an otherwise idle machine: A0 built again from the
+RTL, the closure ECO, B0 round 1 and B0 round 2 with its new nets routed
+by the ECO stage (``eco/round2.tcl``). The commits after ``883cdf8``
+change run records and documents only.
 
-* A first build, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
-  of ``d516826`` with the locked limits beside it, started at 03:20 UTC
-  on the previous day and matched A0 run 2 through global routing
-  (``runs/route_repeat.rst``). It was stopped at 04:56 in the second
-  iteration of detailed routing, to give the machine to round 2, which
-  then did not finish routing.
-* A second, in a clean clone of ``288a6b0`` (the first version of the
-  routing session), started at 08:48 UTC. Its detailed router was killed by
-  the kernel at 09:39, 50 minutes in, while a whole-die run of the
-  router's checker (18.5 GB, stopped at once) ran beside it and two ECO
-  trials. That version of round 2 also missed the corner-spacing markers
-  that sign-off found on run t3c, so the build could not have passed.
-* The scripts of ``858b285`` route round 2 cleanly and sign off on
-  release 1.0's round 1 (run t4a, ``runs/b0_rounds.rst``). A clean ``make
-  signoff`` with them takes about four hours here (two to route A0, about
-  70 minutes for round 2 with four routing attempts, and the sign-off runs),
-  which did not fit the time left before this landing.
+* Start 12:01:18 UTC, end 17:42:28 UTC, wall time 5 h 41 min, exit 0.
+* Threads: 8 for the flow stages, 12 for A0's detailed routing, 12 for
+  the B0 rounds (ECO routing included), five jobs for each ``signoff
+  run``, A0's beside the B0 rounds and B0's beside our own checks.
+* Stage times: synthesis to global routing 45 min (12:01 to 12:46);
+  A0 detailed routing 2 h 29 min (12:46 to 15:15, 7 iterations, 19,033
+  violations after the first and 0 after the last, 503,120 um of wire,
+  peak 25.8 GB); final stage and closure ECO to 15:40; B0 round 1 to
+  16:05; round 2's routing 3 attempts of 782, 758 and 652 s, each
+  followed by the router's check (170, 176 and 147 s); B0 sign-off from
+  16:48 to 17:42. A0's detailed routing took about three times the 50
+  min of the rebuild of ``511271e`` at the same thread count, on a
+  machine that showed 8 to 10% steal time in two readings during
+  routing.
 
-So the release record and the README keep release 1.0, and give round 2's
-figures from run t4a, which ran outside ``make signoff``.
+Verdicts:
+
+.. code-block:: text
+
+    SIGNOFF PASS akermanite_fq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS akermanite_fq_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check was not applicable because ``--record`` wrote
+``runs/signoff.csv`` (18 figures for A0, 19 for B0), which is
+committed from this run. The lock check passed in both (2 of 2 and 1 of
+1 items). Every own check in the target passed: FLOORPLAN CHECK, ROUTED
+CHECK at both corners, VIEWS CHECK of A0 and of round 2, RESET XCHECK,
+SCAN SHIFT of A0's and of round 2's netlist (16 chains), and ECO CHECK.
+
+=====================  ==========================  ==========================
+figure                 A0, 865 MHz                 B0 round 2, 900 MHz
+=====================  ==========================  ==========================
+setup at SS            +10.4 ps, TNS 0             +13.9 ps, TNS 0
+hold at FF             +4.2 ps (scan input)        +7.6 ps (``scan_in[15]``)
+worst slew             0.294 ns at SS              0.274 ns at FF
+SLVT share             8.8%                        9.7%
+IR drop VDD / VSS      2.26% / 1.77%               2.33% / 1.82%
+power (workload, TT)   55.0 mW                     56.5 mW
+cells                  60,963                      60,990 (27 added)
+DRC windows            57 of 285, 0 markers        57 of 285, 0 markers
+=====================  ==========================  ==========================
+
+A0's worst hold is ``u_fill.port_data[145]`` into the scan input of
+``u_counters.g_source[2].count[2][14]``, and its worst setup path
+``u_lookup.demand_addr[27]`` to ``u_lookup.waiter_write_slot[1]``. The
+closure ECO started from setup -9.8 ps at SS with 10 failing endpoints
+(A0 run 2: -9.6 ps, 15; the rebuild of ``511271e``: -16.6 ps, 35) and
+swapped 145 cells. The clk register arrivals spread 101.4 ps at SS and
+59.0 ps at FF, and ctl_clk's mean insertion is 25.4 ps after clk's at SS.
+B0's worst setup path is ``u_lookup.demand_read_entry[1]`` to
+``u_issue.ms_req_addr[17]``, its worst slew at ``place8235/A``, and it
+passed the frozen check (0 changes of logic, pins, outline and clock
+tree). B0 round 1 swapped 575 cells and left setup +14.0 ps and hold +4.2 ps in
+the ECO session's timing. Round 2 added 27 cells: 2 buffers for slew
+(the round's own timing read one net over 290 ps, net8441 at 293.6 ps,
+driven by ``place8444``, a ``BUFx5_ASAP7_75t_SL``, and design repair
+buffered 2 nets), 7 hold buffers on scan inputs and 18 on port inputs; it moved no instance. Its routing touched
+54 nets and rerouted 70 in all (16 beside router markers, none freed for
+pin access); ``make check-eco`` counted 61,892 A0 wires kept and 42
+rerouted, each with its reason (27 touched, 15 router marker).
+
+``runs/release11_b0.png`` is round 2's GDS of this build, M2 to M7, drawn
+by ``flow/gds_image.py`` (``klayout -zz -rd gds=... -rd image=... -r
+flow/gds_image.py`` on the round's ``6_final.gds``) as for the earlier
+records.
+
+Earlier attempts at this release:
+
+* A first build, in a clean clone of ``d516826``, was stopped in the
+  second iteration of detailed routing to give the machine to round 2.
+* A second, in a clean clone of ``288a6b0``, was killed by the kernel in
+  detailed routing while a whole-die run of the router's checker ran
+  beside it; that version of round 2 would also have failed on
+  corner-spacing markers (run t3c).
+
+Not yet run for this release: ``signoff run --release`` on both
+configurations, and the DRC draws with other seeds on its databases.
 
 DRC on other windows
 --------------------

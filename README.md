@@ -13,67 +13,56 @@ entries and ten SRAM macros.
 The floorplan picture is written by `make report-floorplan`
 (`flow/floorplan_image.py`) from the A0 closure run's placement.
 
-The block is **signed off** for both steppings, as release 1.0
-(`runs/release.rst`). From a clean clone, `make route` at commit `fbb28d7`
-and then `make signoff SIGNOFF_FLAGS=--record` at commit `b40d1ae` (whose
-stage inputs up to routing are unchanged) gave **SIGNOFF PASS** for
-`akermanite_fq` (A0, 865 MHz, 27 checks passed) and for `akermanite_fq_b0`
-(B0, 900 MHz, 28 passed), and every one of our own checks in that target
-passed. The A0 database is A0 run 2's routed design after the closure ECO,
-which swapped 164 cells for their SLVT twins with every wire kept
-(`runs/a0_run2.rst`); B0 round 1 is one ECO round on it, 601 more swaps, no
-cell added or moved (`runs/b0_rounds.rst`). `signoff/pending` is empty. A
-later rebuild of commit `511271e` ran `make signoff` once from a clean
-checkout with the locked limits beside it and gave SIGNOFF PASS on both
-(29 and 30 checks, the lock check among them), with figures a few
-picoseconds apart from A0 run 2's after detailed routing, which does not
-repeat between builds here (`runs/route_repeat.rst`).
+The block is **signed off** for both steppings. Release 1.1's build,
+`make signoff SIGNOFF_FLAGS=--record` run once in a clean clone of commit
+`883cdf8` with the locked limits beside it (5 h 41 min, exit 0,
+`runs/release.rst`), gave **SIGNOFF PASS** for `akermanite_fq` (A0, 865
+MHz, 28 checks passed) and for `akermanite_fq_b0` (B0 round 2, 900 MHz,
+29 passed), and every one of our own checks in that target passed. Its
+`signoff run --release` runs and the DRC draws with other seeds have not
+been run yet, so release 1.0 (`runs/release.rst`), with B0 round 1, is
+the last release that passed the release bars. `signoff/pending` is empty.
 
-The ECO stage now routes the nets that a round adds or changes: a routing
-session of its own holds every other net as fixed special metal, the
-router's checker then looks at the copied wires, and a held net named in a
-marker with a new wire is routed again as an ordinary net
-(`runs/eco_routing.rst`). B0 round 2 (`eco/round2.tcl`) uses it to widen
-the thin margins with 25 new cells. Run on release 1.0's round 1 with the
-scripts of commit `858b285`, it gave **SIGNOFF PASS** for
-`akermanite_fq_b0` (30 checks passed) and met every target of the round
-(`runs/b0_rounds.rst`). `make b0` and `make
-signoff` now include round 2, but `make signoff` has not been run on them
-from a clean checkout, so there is no release 1.1 yet: with a routed round
-the target takes about four hours here.
+The A0 database is the routed design after the closure ECO, which swaps
+cells for their SLVT twins with every wire kept; B0 round 1 is one ECO
+round of Vt swaps on it, and B0 round 2 (`eco/round2.tcl`) adds 27 cells
+for hold and slew margin and routes their nets on the routed database.
+The ECO stage routes in a session of its own that holds every other net
+as fixed special metal; the router's checker then looks at the copied
+wires, and a held net named in a marker with a new wire is routed again
+as an ordinary net (`runs/eco_routing.rst`). Detailed routing does not
+repeat between builds here (`runs/route_repeat.rst`), so each build's
+figures after routing differ by a few picoseconds.
 
 ## Targets and results
 
-A0 figures are from A0 run 2 (`runs/a0_run2.rst`): the frozen RTL of
-commit `cb2a37f` through the flow of commit `fbb28d7` to routing and of
-commit `b40d1ae` from the final stage on, in a clean clone, timed by `signoff
-run` (SS, 5% OCV, extracted parasitics). Figures in brackets are those of
-the rebuild of `511271e` where they differ, which shows the spread between
-two builds. B0 figures are from round 2 (run t4a, `runs/b0_rounds.rst`):
-round 1 of that clone (601 Vt swaps, released as 1.0) and round 2 by the
-scripts of commit `858b285`, timed by `signoff run` on round 2's
-database; round 1's own figures are given where round 2 changed them.
+Figures are from release 1.1's build (commit `883cdf8`, `runs/release.rst`),
+timed by `signoff run` (SS, 5% OCV, extracted parasitics). Figures in
+brackets are those of A0 run 2 (`runs/a0_run2.rst`, released as 1.0) and
+of the rebuild of `511271e` where they differ, which shows the spread
+between builds. B0 is round 2 of that build, on its round 1 (575 Vt
+swaps); round 1's own figures are from release 1.0.
 
 | target | specification | A0, 865 MHz | B0, 900 MHz |
 |---|---|---|---|
-| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup +16.5 ps (+14.2 ps) | setup +10.8 ps, TNS 0 |
-| hold | 8 ps uncertainty, met at FF | +3.9 ps on a scan path (+3.6 ps, `tp_dmd_addr[34]`) | +6.8 ps, `scan_in[15]` (round 1: +3.9 ps) |
-| control clock | half the core clock, synchronous | no miss on ctl_clk paths; mean insertion 25.9 ps after clk's at SS, 8.1 ps at FF (final extraction) | tree frozen |
-| clock skew | targets in `doc/plan.rst` | clk register arrivals spread 100.6 ps at SS, 57.8 ps at FF (final extraction); gated and free means 2.5 ps apart at SS (flow, global route) | tree frozen |
-| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner (worst slew 0.317 ns at FF against 0.32 (0.301 ns at SS)) | pass (worst slew 0.270 ns at SS; round 1: 0.317 ns) |
+| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup +10.4 ps, TNS 0 (+16.5, +14.2 ps) | setup +13.9 ps, TNS 0 (run t4a: +10.8 ps) |
+| hold | 8 ps uncertainty, met at FF | +4.2 ps on a scan input (+3.9, +3.6 ps) | +7.6 ps, `scan_in[15]` (run t4a: +6.8 ps; round 1: +3.9 ps) |
+| control clock | half the core clock, synchronous | no miss on ctl_clk paths; mean insertion 25.4 ps after clk's at SS, 7.7 ps at FF (final extraction) | tree frozen |
+| clock skew | targets in `doc/plan.rst` | clk register arrivals spread 101.4 ps at SS, 59.0 ps at FF (final extraction); gated and free means 2.5 ps apart at SS (flow, global route) | tree frozen |
+| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner (worst slew 0.294 ns at SS against 0.32; 0.317, 0.301 ns) | pass (worst slew 0.274 ns at FF; round 1: 0.317 ns) |
 | scan shift | 100 MHz, full scan, 16 chains | 8,898 scan flops; shift simulation passes through all chains of the final netlist | passes on the B0 netlist |
 | outline | 1.3 to 1 at 52%, die 26,100 to 26,650 um2 | die 143.424 x 185.76 um (26,642 um2), 51.9% at floorplan, 53.3% after routing | frozen |
 | pins | tp_ and db_ west, ms_ east, control south | floorplan check passes | frozen |
-| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band; detailed routing 0 violations | frozen; 73 nets rerouted, 61,886 A0 wires kept; 0 router markers |
-| SLVT share | at most 35% of cells | 8.8% | 9.8% |
+| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band; detailed routing 0 violations | frozen; 70 nets rerouted (42 A0 wires changed, each with its reason), 61,892 A0 wires kept; 0 router markers |
+| SLVT share | at most 35% of cells | 8.8% | 9.7% |
 | static IR drop | 3% per rail | 2.26% VDD, 1.77% VSS, at the waiter macros (estimate: SRAM power from the specification's figures) | 2.33% VDD, 1.82% VSS (estimate) |
 | power | | 55.0 mW on the workload (estimate) | 56.5 mW on the workload at 900 MHz (estimate) |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 57 of 285 windows; with four more seeds 155 windows, every draw passing, `runs/release.rst`) | pass (DRC on 57 of 285 windows) |
-| cells | about 50,000 | 58,630 synthesized, 60,963 placed and routed, 2,514 of them hold buffers | 25 added in round 2 (2.3 um2, 0.03% of the A0 cell area: 2 slew buffers, 7 hold buffers on scan inputs, 16 on port inputs), 601 swapped in round 1 (478 in the rebuild), 0% moved |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on 57 of 285 windows; on release 1.0's databases four more seeds covered 155 windows, every draw passing, `runs/release.rst`) | pass (DRC on 57 of 285 windows) |
+| cells | about 50,000 | 58,630 synthesized, 60,963 placed and routed | 27 added in round 2 (2.6 um2, 0.03% of the A0 cell area: 2 slew buffers, 7 hold buffers on scan inputs, 18 on port inputs), 575 swapped in round 1, 0% moved |
 | demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | same RTL |
 | prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | same RTL |
 | fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (round 1 in release 1.0, round 2 in run t4a) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (round 1 in release 1.0, round 2 in release 1.1's build) |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those figures are estimates, and so are the power and IR drop,
@@ -94,10 +83,11 @@ the RTL except at those 44 points.
 
 Known weaknesses, none of which fails a check:
 
-* Margins at A0 are thin and move between builds: hold +3.6 to +3.9 ps at
+* Margins at A0 are thin and move between builds: hold +3.6 to +4.2 ps at
   FF (the notes of `signoff help closing` report hold inside a block
-  reading 4 to 6 ps worse in flat timing at a top), worst slew 0.301 to
-  0.317 ns against 0.32 ns. B0 round 2 widens them for B0 only.
+  reading 4 to 6 ps worse in flat timing at a top), worst slew 0.294 to
+  0.317 ns against 0.32 ns, setup +10.4 to +16.5 ps. B0 round 2 widens
+  them for B0 only.
 * The ECO session times paths from input ports 5.5 ps better at FF than
   sign-off (its port budgets refer to a register chosen for both corners
   at once), so round 2 gives those paths a margin of 14 ps by its own
@@ -108,7 +98,12 @@ Known weaknesses, none of which fails a check:
   moved net can meet the next held wire (four attempts and 48 minutes on
   round 2). The branch that frees nets for a pin without access point
   has not run.
-* `make signoff` with round 2 has not been run from a clean checkout.
+* `make signoff` with round 2 ran once from a clean checkout, in 5 h 41
+  min; its detailed routing of A0 took 2 h 29 min there, three times the
+  time of an earlier build at the same thread count.
+* The router's check of an ECO round merges boxes around the rerouted
+  wires; on a trial of 232 nets it took 38 GB and was killed, so a round
+  is kept to tens of nets (`runs/eco_routing.rst`).
 * Detailed routing does not repeat between builds of the same inputs
   (`runs/route_repeat.rst`), so every figure after it is that of one
   build.
