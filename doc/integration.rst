@@ -158,7 +158,8 @@ A0         1.156 ns    55.0 mW     2.26%     1.77%
 B0         1.111 ns    56.5 mW     2.33%     1.82%
 =========  ==========  ==========  ========  ===========
 
-These are sign-off's estimates on A0 run 2 and B0 round 1. The drop in the
+These are sign-off's estimates on A0 run 2 and B0 round 1, and release
+1.1's build (A0 and B0 round 2) gave the same figures to these digits. The drop in the
 chip's grid up to our M9 pins adds to the block's, so the chip must keep its
 own share within what is left of its total limit after the block's
 figure.
