@@ -207,4 +207,8 @@ beside the flow, ``.ci/run`` took 584 s on an otherwise idle machine, with
 an empty HOME in a fresh clone of commit ``80dfd4d``, against 1,196 s at
 commit ``511271e``, when they ran one after another. The CI run after the
 landing of commit ``ade6404`` passed in 517 s.
+After release 1.1's build, ``.ci/run`` took 860 s (14 min 20 s) in a
+fresh clone of commit ``5ffabce`` with an empty HOME on the otherwise
+idle machine of that build, the one whose detailed router ran three times
+slower than before.
 

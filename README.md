@@ -132,7 +132,8 @@ illegal macro or an unconnected supply, runs `signoff run --early` on the
 placed database and holds the layout to the floorplan and scan targets.
 It then shifts patterns through all 16 scan chains of the placed netlist.
 On an otherwise idle machine, with an empty HOME and a fresh clone,
-`.ci/run` took 584 s at commit `80dfd4d`, and 1,196 s at commit `511271e`,
+`.ci/run` took 860 s at commit `5ffabce` (on the machine of release 1.1's
+build, `runs/release.rst`), 584 s at commit `80dfd4d`, and 1,196 s at commit `511271e`,
 when the parts ran one after another.
 
 | command | what it does |
