@@ -794,9 +794,31 @@ The RTL is frozen at commit ``cb2a37f`` ("Add way requests, install done and
 the release delay to the fill unit"). That commit fixed the cases of the
 second design review, and the first full pass to GDS was built from it. From
 here on an RTL change needs a reason from a report, a review finding or a
-failing test, and it is listed in this section with that reason. None has
-been made since. The testbench, the model and the flow scripts may still
-change.
+failing test, and it is listed in this section with that reason. The
+testbench, the model and the flow scripts may still change. Each change below
+was carried into a new A0 run, and B0's rounds were run again on it.
+
+=====================================  ======================================
+change                                 reason
+=====================================  ======================================
+The prefetch room tests in             With ``RESERVE`` = 63 and 32 entries,
+``fq_lookup`` compare at a width that  63 + 1 wrapped to 0 in the 6-bit count,
+holds ``RESERVE`` + 1.                 so a prefetch looked up beside an
+                                       allocating demand was admitted. The
+                                       bench's ``reserve_wrap`` test fails on
+                                       the old RTL.
+Every ready output is qualified with   The readies came from registers that
+its domain's synchronized reset        the reset clears only at the end of
+(``tp_dmd_ready``, ``tp_pf_ready``,    the first reset cycle, so a transfer
+``tp_evict_ready``, ``tp_use_ready``,  offered in that cycle was taken and
+``ms_fill_ready``, ``axi_awready``,    lost. The bench's ``reset_edge`` test
+``axi_wready``, ``axi_arready``).      fails on the old RTL.
+=====================================  ======================================
+
+Every other sum or compare of a register field with a count was read for the
+same width fault: the throttle's threshold products and compares (26 bits),
+the interval timer's compare (17 bits) and the averages (17 bits) hold their
+largest values.
 
 B0 by timing ECO
 ----------------

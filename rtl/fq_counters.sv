@@ -26,7 +26,7 @@ module fq_counters (
   logic awake;
 
   assign clear = !rst_n | ctl_in_reset;
-  assign use_ready = awake;
+  assign use_ready = awake & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

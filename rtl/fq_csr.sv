@@ -67,10 +67,12 @@ module fq_csr (
   // WRITE CHANNEL
   // Ready rises the cycle after both valids are seen, since a ready output
   // may not depend on an input combinationally.
+  logic       write_ready;
   logic       write_fire;
   logic       writable;
   logic [9:0] write_word;
 
+  assign axi_awready = write_ready & rst_n;
   assign axi_wready = axi_awready;
   assign write_fire = axi_awready & axi_awvalid & axi_wvalid;
   assign write_word = axi_awaddr[11:2];
@@ -89,11 +91,11 @@ module fq_csr (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_awready <= 1'b0;
+      write_ready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
     end else begin
-      axi_awready <= !axi_awready & axi_awvalid & axi_wvalid & !(axi_bvalid & !axi_bready);
+      write_ready <= !write_ready & axi_awvalid & axi_wvalid & !(axi_bvalid & !axi_bready);
       if (write_fire) begin
         axi_bvalid <= 1'b1;
         axi_bresp <= writable ? OKAY : SLVERR;
@@ -194,7 +196,7 @@ module fq_csr (
     assign levels_word[s*4 +: 4] = {1'b0, levels[s*3 +: 3]};
   end
 
-  assign axi_arready = awake & !axi_rvalid;
+  assign axi_arready = awake & rst_n & !axi_rvalid;
   assign read_fire = axi_arvalid & axi_arready;
   assign read_word = axi_araddr[11:2];
 

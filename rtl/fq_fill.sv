@@ -101,7 +101,7 @@ module fq_fill #(
   logic [255:0] port_data;
   logic         port_clk;
 
-  assign ms_fill_ready = port_ready;
+  assign ms_fill_ready = port_ready & rst_n;
   assign port_accept = ms_fill_valid & port_ready;
 
   fq_clock_gate u_port_gate (

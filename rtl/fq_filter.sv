@@ -46,7 +46,7 @@ module fq_filter (
   logic [31:0] insert_bit [2];
 
   assign banks_busy = insert_read | insert_write;
-  assign evict_ready = awake & !banks_busy;
+  assign evict_ready = awake & rst_n & !banks_busy;
   assign evict_accept = evict_valid & evict_ready;
   assign insert_rmw = insert_read & (current_valid[0] | current_valid[1]);
   assign bank_write = (insert_read & !insert_rmw) | insert_write;

@@ -67,6 +67,7 @@ module fq_lookup #(
 );
 
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int ROOM_BITS = (COUNT_BITS > 6 ? COUNT_BITS : 6) + 1;  // holds RESERVE + 1
 
   localparam logic [1:0] ALLOCATE = 2'd0;
   localparam logic [1:0] MERGE    = 2'd1;
@@ -128,8 +129,8 @@ module fq_lookup #(
   logic [27:0] demand_req;
   logic        demand_clk;
 
-  assign tp_dmd_ready = open;
-  assign demand_accept = tp_dmd_valid & open;
+  assign tp_dmd_ready = open & rst_n;
+  assign demand_accept = tp_dmd_valid & tp_dmd_ready;
 
   fq_clock_gate u_demand_gate (
     .clk       (clk),
@@ -163,7 +164,7 @@ module fq_lookup #(
   logic        prefetch_clk;
 
   assign prefetch_read = prefetch_port_valid & !filter_busy;
-  assign tp_pf_ready = open & (!prefetch_port_valid | !filter_busy);
+  assign tp_pf_ready = open & rst_n & (!prefetch_port_valid | !filter_busy);
   assign prefetch_accept = tp_pf_valid & tp_pf_ready;
   assign filter_lookup_valid = prefetch_read;
   assign filter_lookup_addr = prefetch_port_addr;
@@ -215,8 +216,8 @@ module fq_lookup #(
 
   assign head0_select = head0_valid ? decode(head0) : '0;
   assign head1_select = head1_valid ? decode(head1) : '0;
-  assign room_one = free_count > COUNT_BITS'(demand_reserve);
-  assign room_two = free_count > COUNT_BITS'(demand_reserve) + COUNT_BITS'(1);
+  assign room_one = ROOM_BITS'(free_count) > ROOM_BITS'(demand_reserve);
+  assign room_two = ROOM_BITS'(free_count) > ROOM_BITS'(demand_reserve) + ROOM_BITS'(1);
 
   // ENTRIES
   logic [ENTRIES-1:0] entry_valid;
