@@ -54,6 +54,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(A0_DB) SCAN_BUILD=build/checks/scan_final || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	$(MAKE) --no-print-directory views-b0 check-views-b0 || status=1; \
+	$(MAKE) --no-print-directory report-crossing || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(B0_BUILD)/$(lastword $(B0_ROUNDS)).odb SCAN_BUILD=build/checks/scan_b0 || status=1; \
 	wait $$a0 || status=1; cat $(SIGNOFF_LOGS)/a0.log; \
 	if [ -n "$$b0" ]; then wait $$b0 || status=1; cat $(SIGNOFF_LOGS)/b0.log; else status=1; fi; \

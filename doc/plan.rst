@@ -331,19 +331,19 @@ The tree's leaf clusters hold at most 16 flops within 30 um. Clock gates
 drive small trees of their own behind them, which the tree builder's latency
 balancer matches to the free tree. The first pass's ``clk`` insertion
 spread 124 ps at SS in sign-off's extraction, mostly between gated and free
-branches. With the leaf limits above, the A0 runs set these skew targets:
+branches. With the leaf limits above, these are the skew targets:
 
 * the mean insertions of the gated and the free registers of ``clk`` lie
   within 15 ps of each other at SS,
-* ``clk`` arrivals at the registers spread at most 110 ps at SS and 60 ps
-  at FF with the final extraction (100.6 and 57.8 ps on A0 run 2, against
-  80.3 and 45.2 ps with the global routes),
+* ``clk`` arrivals at the registers spread at most 90 ps at SS and 50 ps
+  at FF with the final extraction,
 * the mean insertion of ``ctl_clk`` lies within 30 ps of that of ``clk``,
   the skew allowance of the port budgets.
 
 The flow's clock reports print the first two at the clock tree and global
-routing, and ``make check-routed`` prints the spread at each corner on the
-final database and fails on the third. The lookup loop's own launch to
+routing. ``make check-routed`` measures the spread at each corner on the
+final database and fails on a miss unless ``signoff/pending`` lists it
+under ``clock_skew``, and it fails on the third. The lookup loop's own launch to
 capture skew (47 ps on the A0 closure run, from a gated register into the
 free entry array) is not bounded here; the closure ECO and the B0 rounds
 recover it by Vt swaps on the loop's data path.

@@ -230,7 +230,7 @@ $(1)/akermanite_fq_%.lib: $(2) flow/views.tcl $(4) constraints/common.sdc
 	VIEW_CORNER=$$* VIEW_MODE=func VIEW_DIR=$(1) FLOW_DB=$(2) VIEW_SDC='$(4)' \
 	  FLOW_RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules FLOW_LIBS='$$(FLOW_LIBS_$$*)' $(VIEW_OPENROAD) \
 	  > $(1)/views_func_$$*.log 2>&1 || { tail -20 $(1)/views_func_$$*.log; exit 1; }
-	test -s $(1)/akermanite_fq_$$*.spef && test -s $(1)/akermanite_fq_func_$$*.sdc
+	test -s $(1)/akermanite_fq_$$*.spef && test -s $(1)/akermanite_fq_func_$$*.sdc && test -s $(1)/akermanite_fq_crossing_$$*.txt
 
 $(1)/akermanite_fq_shift_%.sdc: $(1)/akermanite_fq_%.lib constraints/shift.sdc constraints/common.sdc
 	VIEW_CORNER=$$* VIEW_MODE=shift VIEW_DIR=$(1) FLOW_DB=$(2) VIEW_SDC=constraints/shift.sdc \
@@ -303,10 +303,12 @@ check-routed: $(A0_DB)
 	@mkdir -p $(FLOW_BUILD)/checks
 	@for corner in slow fast; do \
 	  FLOW_CORNER=$$corner FLOW_DB=$< FLOW_SDC=$(ROUTED_SDC) FLOW_SPEF=$(A0_RESULTS)/6_final.spef \
-	    FLOW_LIBS="$$( [ $$corner = slow ] && echo '$(FLOW_SLOW_LIBS)' || echo '$(FLOW_FAST_LIBS)')" \
+	    FLOW_PENDING=signoff/pending FLOW_LIBS="$$( [ $$corner = slow ] && echo '$(FLOW_SLOW_LIBS)' || echo '$(FLOW_FAST_LIBS)')" \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/check_routed.tcl > $(FLOW_BUILD)/checks/routed_$$corner.log 2>&1 & \
 	done; wait
-	@grep -h -E "^(PASS|FAIL|NOTE) |^ROUTED CHECK" $(FLOW_BUILD)/checks/routed_slow.log $(FLOW_BUILD)/checks/routed_fast.log
+	@grep -h -E "^(PASS|FAIL|NOTE|MISS) |^ROUTED CHECK" $(FLOW_BUILD)/checks/routed_slow.log $(FLOW_BUILD)/checks/routed_fast.log
+	@if [ "$$(cat $(FLOW_BUILD)/checks/routed_slow.log $(FLOW_BUILD)/checks/routed_fast.log | grep -c '^NOTE clock_skew: .*, met$$')" = 2 ] && \
+	  grep -q '^clock_skew ' signoff/pending; then echo "FAIL clock_skew: both corners meet the target, remove the row from signoff/pending"; exit 1; fi
 	@[ "$$(grep '^ROUTED CHECK' $(FLOW_BUILD)/checks/routed_slow.log)" = "ROUTED CHECK PASS" ] && \
 	  [ "$$(grep '^ROUTED CHECK' $(FLOW_BUILD)/checks/routed_fast.log)" = "ROUTED CHECK PASS" ]
 
@@ -316,10 +318,10 @@ check-routed-bad: $(A0_DB)
 	@mkdir -p $(FLOW_BUILD)/checks
 	FLOW_DB=$< BAD_DB=$(FLOW_BUILD)/routed_bad.odb $(FLOW_OPENROAD) tests/cases/routed_bad.tcl
 	! FLOW_CORNER=slow FLOW_DB=$(FLOW_BUILD)/routed_bad.odb FLOW_SDC=tests/cases/routed_bad.sdc \
-	  FLOW_SPEF=$(A0_RESULTS)/6_final.spef FLOW_LIBS='$(FLOW_SLOW_LIBS)' \
+	  FLOW_SPEF=$(A0_RESULTS)/6_final.spef FLOW_PENDING=tests/cases/routed_bad.pending FLOW_LIBS='$(FLOW_SLOW_LIBS)' \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_routed.tcl > $(FLOW_BUILD)/checks/routed_bad.log 2>&1
 	grep -E "^(PASS|FAIL|NOTE) |^ROUTED CHECK" $(FLOW_BUILD)/checks/routed_bad.log
-	for item in slvt_share m7_reservation insertion_match; do \
+	for item in slvt_share m7_reservation insertion_match clock_skew; do \
 	  grep -q "^FAIL $$item" $(FLOW_BUILD)/checks/routed_bad.log || { echo "not caught: $$item"; exit 1; }; \
 	done
 	grep -q "^FAIL m7_reservation: .* planted_band_wire" $(FLOW_BUILD)/checks/routed_bad.log

@@ -89,6 +89,23 @@ if {$::env(VIEW_CORNER) eq "none"} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
+  # CROSSING SLACK
+  # Worst slack each way between clk and ctl_clk, for the pin-to-pin skew
+  # that the block takes. The Liberty model cannot show these paths.
+  if {$mode eq "func"} {
+    set file [open $out/${name}_crossing_$corner.txt w]
+    foreach {from to} {clk ctl_clk ctl_clk clk} {
+      foreach delay {max min} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
+        if {[llength $paths] != 1} { error "no $delay path from $from to $to" }
+        set path [lindex $paths 0]
+        puts $file [format "%s %s %s %.1f %s" $from $to $delay [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    close $file
+  }
+
   # The timing model is of the functional mode only.
   if {$mode eq "func"} {
     set_clock_latency -source 0 [all_clocks]

@@ -121,6 +121,29 @@ proc run_checks {} {
     dict set means $clock $mean
     puts [format "NOTE insertion %s at %s: %d sinks, min %.1f ps, mean %.1f ps, max %.1f ps, skew %.1f ps" \
       $clock $corner [llength $values] $low $mean $high [expr {$high - $low}]]
+    if {$clock eq "clk"} { set spread [expr {$high - $low}] }
+  }
+
+  # CLK SPREAD
+  # A miss of the plan's targets stands as a MISS while signoff/pending lists
+  # it under clock_skew, and fails without that row. make fails on a row that
+  # neither corner needs.
+  if {[info exists spread]} {
+    set target [dict get {slow 90.0 fast 50.0} $corner]
+    set listed 0
+    set file [open $::env(FLOW_PENDING)]
+    foreach line [split [read $file] "\n"] {
+      if {[lindex $line 0] eq "clock_skew"} { set listed 1 }
+    }
+    close $file
+    set detail [format "%s: clk arrivals spread %.1f ps, target %.0f ps" $corner $spread $target]
+    if {$spread > $target && $listed} {
+      puts "MISS clock_skew: $detail, listed in signoff/pending"
+    } elseif {$spread > $target} {
+      report clock_skew 0 "$detail, and signoff/pending has no clock_skew row"
+    } else {
+      puts "NOTE clock_skew: $detail, met"
+    }
   }
   if {[dict size $means] == 2} {
     set difference [expr {[dict get $means ctl_clk] - [dict get $means clk]}]

@@ -85,3 +85,18 @@ scan-shift-bad: scan-netlist scripts/scan_shift_tb.sv tests/cases/scan_chain_bad
 	@[ "$$(grep -E '^SCAN SHIFT' $(SCAN_BUILD)/crossed.log | tail -1)" = "SCAN SHIFT FAIL (2 chains)" ] && \
 	  grep -q "^FAIL chain 3:" $(SCAN_BUILD)/crossed.log && grep -q "^FAIL chain 4:" $(SCAN_BUILD)/crossed.log
 	@grep -E '^SCAN SHIFT' $(SCAN_BUILD)/gate.log | tail -1 | grep -q '^SCAN SHIFT FAIL'
+
+# CLOCK CROSSING SKEW
+# The worst slack each way between clk and ctl_clk, from the corner views of
+# A0 and of the last B0 round, and the pin-to-pin skew that it leaves.
+.PHONY: report-crossing report-crossing-bad
+report-crossing: $(call view_files,$(VIEW_DIR)) $(call view_files,$(B0_VIEW_DIR))
+	tclsh scripts/crossing_skew.tcl A0 $(VIEW_DIR) B0 $(B0_VIEW_DIR)
+
+# One file with an unread line and one left out.
+report-crossing-bad: tests/cases/crossing_bad/akermanite_fq_crossing_slow.txt
+	! tclsh scripts/crossing_skew.tcl bad tests/cases/crossing_bad > build/crossing_bad.log
+	cat build/crossing_bad.log
+	grep -q "^FAIL crossing: bad has no tests/cases/crossing_bad/akermanite_fq_crossing_fast.txt" build/crossing_bad.log
+	grep -q "^FAIL crossing: .*unread line" build/crossing_bad.log
+	grep -q "^CROSSING FAIL" build/crossing_bad.log

@@ -4,12 +4,12 @@ design = "design.json"
 # ctl_clk is divided from the same source as clk, with every rising edge on one of clk
 related_clocks = [["clk", "ctl_clk"]]
 
-# The flow's work folder and ORFS variant, so that a run in another folder or
-# the ECO result can be judged with -D flow=... -D variant=eco. Synthesis is
-# shared by every variant.
+# The flow's work folder and ORFS variant. The default variant is the
+# delivered A0, after the closure ECO; -D variant=base judges the routed
+# design before it. Synthesis is shared by every variant.
 [vars]
 flow = "build/flow"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/akermanite_fq/base/1_2_yosys.v"

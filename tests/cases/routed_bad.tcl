@@ -39,4 +39,15 @@ $encoder addPoint $x [expr {[$die yMin] + 20000}]
 $encoder addPoint $x [expr {[$die yMin] + 40000}]
 $encoder end
 
+# A leaf clock buffer of clk swapped for a hold delay cell, which spreads
+# the clk arrivals far past the target.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || ![string match clknet_* [[$output getNet] getName]]} continue
+  $inst swapMaster [$db findMaster HB4xp67_ASAP7_75t_L]
+  puts "slowed clock leaf [$inst getName]"
+  break
+}
+
 write_db $::env(BAD_DB)
