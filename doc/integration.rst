@@ -133,8 +133,8 @@ Pins and routing
      - none
 
 The block routes signals on M2 to M7. A third of the M7 tracks are left to
-the chip for mesh wires over the slice: five vertical bands of 141 tracks
-(9.0 um), one centred in each 27 um of the block's width, over its full
+the chip for mesh wires over the slice: five vertical bands of 150 tracks
+(9.6 um), one centred in each 28.7 um of the block's width, over its full
 height. The block puts no wire in them. In the block's LEF the bands are
 open and the rest of M7 is obstructed, since the block's own M7 wires and
 straps run there. M8 and M9 over the block carry its power grid only.
@@ -201,7 +201,8 @@ every source whose level changed gets one message with its new level (0 to
 4), in ascending source order, within 64 ``clk`` cycles. A message waits
 until ``thr_ready`` is high, and a source whose level changes again before
 its message goes gets one message with the latest level. With
-``CONTROL.throttle`` clear no levels change and no messages are sent.
+``CONTROL.throttle`` clear no levels change, so no new messages arise.
+Messages already pending, such as those of a control reset, still go out.
 
 What the block expects of the mesh stop
 ---------------------------------------
@@ -215,7 +216,8 @@ What the block expects of the mesh stop
 * ``ms_idle`` is high only when no read of this block is outstanding,
   including reads sent before a core reset, and it must rise eventually
   after a core reset, or the block stays closed to demands and prefetches.
-* ``ms_fill_ready`` is low only while the core domain is in reset.
+* ``ms_fill_ready`` is low only while the core domain is in reset and in the
+  cycle in which it leaves reset.
 
 What the block expects of the tag pipeline
 ------------------------------------------
@@ -255,11 +257,25 @@ loses nothing, and the notices and wake-ups of the lines behind it wait.
 Databases and views
 -------------------
 
-Two databases are delivered. A0 runs at 865 MHz and B0 at 900 MHz, and B0
-is A0 after timing ECO rounds that swap cells for their SLVT twins. The two
-have the same logic, pins, outline, macros, power grid, clock tree and
-wires, so the chip's floorplan and grid serve both. Only the cell masters,
-and so the timing, power and drop, differ.
+Two databases are delivered. A0 runs at 865 MHz and B0 at 900 MHz. B0 is A0
+after two timing ECO rounds:
+
+* Round 1 swaps cell masters for their SLVT twins, a change of Vt only, and
+  keeps every wire.
+* Round 2 adds buffers. Hold buffers go beside the endpoints of scan paths
+  and of paths from input ports, and slew buffers split the loads of a net.
+  They are placed without moving any other instance. Only the nets that the
+  round touches are rerouted, together with any held net that the router or
+  its check names in a marker with a new wire, or that runs beside a cell
+  with a pin that the router cannot reach. ``make check-eco`` lists each
+  rerouted net with its reason.
+
+The logic function, pins, outline, macros, power grid and clock tree
+topology of B0 are those of A0, so the chip's floorplan and grid serve both.
+The cell masters, the added buffers with their nets and the rerouted nets
+differ, and so do the timing, power and drop. The round table in the run
+records ("B0 rounds", section "Round 2") gives the cells added and the nets
+rerouted in each round of the delivered build.
 
 =========  =================================  ==========================
 database   rebuilt by                         views in

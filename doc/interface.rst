@@ -51,9 +51,15 @@ The core domain holds everything except the AXI4-Lite registers and the
 throttle logic, which are in the control domain. Each reset is synchronized by
 two flops in its own domain. The synchronized reset deasserts at the second
 rising edge of its clock after the reset input rises, so the logic behind it
-leaves reset two clock cycles after the input. Ready outputs of a domain are
-low while it is in reset and rise no earlier than the cycle after its logic
-leaves reset.
+leaves reset two clock cycles after the input, in the cycle that begins at
+that edge. Assertion takes the same path. The synchronized reset asserts at
+the second rising edge after the input falls, and the domain is in reset from
+that edge until it leaves reset. Its ready outputs are low from that edge,
+and its valid outputs from the next.
+
+``ms_fill_ready``, ``tp_evict_ready``, ``tp_use_ready`` and ``axi_arready``
+rise in the cycle after the logic leaves reset. No other ready output rises
+earlier.
 
 The two domains exchange only levels and held values. No event crosses while
 either domain is in reset.
@@ -157,7 +163,8 @@ All tag pipeline ports are on ``clk``.
    * - ``tp_fill_addr``, ``tp_fill_src``, ``tp_fill_low_pri``, ``tp_fill_way``
      - out
      - 46, 4, 1, 4
-     - line address, source of a prefetched line (0 for a demand line), the
+     - line address, source of a line allocated by a prefetch, also when a
+       demand merged into it (0 for a line allocated by a demand), the
        low-priority flag written with the line, and its granted way
    * - ``tp_fill_done``
      - in
@@ -366,8 +373,9 @@ link carries three classes, in strict priority: demand reads, promotions,
 prefetch reads. A message is waiting from the cycle after the lookup that
 creates it. A message first presented in cycle p was chosen in cycle p - 1
 from the messages waiting then, highest class first, and the order within a
-class is free. Once presented, a message stays on the link until its transfer,
-and the next can be presented in the cycle after the transfer.
+class is free. Once presented, a message stays on the link until its
+transfer. A message is presented in cycle p whenever one was waiting in
+p - 1 and the link was empty in p - 1 or its message transferred then.
 
 A demand read is the read of an entry allocated by a demand, or of a prefetch
 entry promoted before its read was first presented. A prefetch read is
@@ -390,11 +398,11 @@ allocation.
 Fills and completion
 --------------------
 
-``ms_fill_ready`` is high whenever the core domain is out of reset. A beat is
-*expected* as follows. When no beat 0 is held, a beat 0 is expected for any
-entry whose read transfer happened in an earlier cycle and which has not yet
-had its beat 0. After a legal beat 0 of entry e, beat 1 of e is expected
-next. A beat that breaks this order is dropped and counted:
+Once it has risen after a core reset, ``ms_fill_ready`` stays high until the
+next one. A beat is *expected* as follows. When no beat 0 is held, a beat 0 is
+expected for any entry whose read transfer happened in an earlier cycle and
+which has not yet had its beat 0. After a legal beat 0 of entry e, beat 1 of e
+is expected next. A beat that breaks this order is dropped and counted:
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +478,8 @@ transfer on the other, because holding ``tp_wake_ready`` until a notice
 transfers, or ``tp_fill_ready`` until a wake-up transfers, can stop both.
 
 Only a legal beat 0 makes a way request. Beats dropped as errors, or before
-the core opens after a reset, make none. A grant or an install done that
+the core opens after a reset, make none. A way request or a notice waits for
+its answer from the cycle after its transfer. A grant or an install done that
 arrives while no request or notice is waiting for one is ignored. Around a
 core reset this can happen, because the block leaves reset through its
 synchronizer a few cycles after the tag pipeline does.
@@ -488,7 +497,8 @@ indexed by ``h0`` and bank 1 by ``h1``, two XOR folds of the line address
 The second fold rotates each 13-bit field of the first by one more place, so
 the two indexes are independent except for their common parity. A fold of
 the same fields taken at other offsets would only rotate ``h0`` and give the
-second bank no new information.
+second bank no new information. Each bank is 256 words of 32 bits. Index
+``h`` selects word ``h[12:5]`` and bit ``h[4:0]``.
 
 A line hits a generation when both its bits are set in that generation, and
 hits the filter when it hits either generation. After reset both generations
@@ -497,14 +507,15 @@ are empty, and generation 0 is current.
 An eviction report accepted in cycle t inserts its line into the current
 generation. The insertion uses the banks in cycle t + 1, and also in cycle
 t + 2 when either of the two words it writes already holds a set bit.
-``tp_evict_ready`` is high when the core domain is out of reset and no
+Once it has risen after a core reset, ``tp_evict_ready`` is high whenever no
 insertion is in progress, so reports are accepted at most every second cycle.
 A prefetch accepted in the same cycle as an eviction report or later sees the
 insertion, and one accepted earlier does not.
 
 At each interval end the older generation is cleared and becomes current.
 For prefetches and eviction reports accepted within four cycles of an interval
-end, which generation they read or write is free.
+end, which generation they read or write is free, but the report is never
+lost to the clear.
 
 Counters and throttling
 -----------------------
@@ -512,8 +523,10 @@ Counters and throttling
 For each source the core domain counts, within the interval: issued (admitted
 prefetches), used (merges into unpromoted prefetch entries, plus ``tp_use``
 reports), late (the same merges) and evicted unused (``tp_evict`` reports).
-Each count is 16 bits and saturates. An event within two cycles of an interval
-end may fall in either interval.
+Once it has risen after a core reset, ``tp_use_ready`` stays high until the
+next one. Each count is 16 bits and saturates. An admission or a merge counts
+in its lookup cycle, and a report in its transfer cycle. An event within two
+cycles of an interval end may fall in either interval.
 
 An interval lasts ``INTERVAL`` cycles of ``clk``. The first starts when both
 domains are out of reset, and a reset of either domain restarts it. At an
@@ -566,11 +579,15 @@ value 2) steps as in Table 2 of that paper, saturating at 0 and 4:
 
 With ``CONTROL.throttle`` clear, the averages are updated and the levels are
 held. Each source whose level changes gets one throttle message with its new
-level. Pending messages go out in ascending source order, and a source whose
-level changes again before its message is presented gets one message with the
-latest level. A change after presentation gives a second message. All level updates of an interval are done, and their messages
-pending, within 64 cycles of ``clk`` after its end. ``INTERVAL`` is at least
-256, so intervals never overlap this work.
+level. Pending messages go out one at a time, and the lowest-numbered pending
+source goes next. A source whose level changes again before its message is
+presented gets one message with the latest level. A change after presentation
+gives a second message. All level updates of an interval are done, and their
+messages pending, within 64 cycles of ``clk`` after its end. ``INTERVAL`` is
+at least 256, so intervals never overlap this work. A write to ``ACCURACY``,
+``LATENESS``, ``POLLUTION`` or ``CONTROL.throttle`` that applies within 64
+cycles after an interval end may or may not be used for each source's update
+of that end.
 
 Every control reset, alone or with the core reset, leaves one message pending
 for every source, with its level (2). They go out in ascending source order
@@ -654,9 +671,15 @@ responses are OKAY.
      - bits 15:0 average of count k of source s: 0 issued, 1 used, 2 late,
        3 evicted unused (0)
 
+Bits that the table does not list read as 0, and writes to them are ignored.
+A read whose address transfers in the same cycle as a write to that register
+returns the value before the write.
+
 A value written to ``CONTROL``, ``INTERVAL`` or ``RESERVE`` applies to the core
 domain no later than the cycle after ``axi_bvalid`` rises. A new ``INTERVAL`` applies to
-the running interval, which ends at once if it has already run that long.
+the running interval, which ends at once if it has already run that long. A
+read of ``STATUS`` or ``FILL_ERRORS`` shows the core domain's state of a cycle
+within six ``clk`` cycles of the address transfer.
 
 Resets
 ------
@@ -675,19 +698,22 @@ done for a request from before the reset arrives after it, and a way it
 reserved is released with its reset.
 
 After a core reset, reads sent before it may still return. The block accepts
-``ms_fill`` beats as soon as it leaves reset and drops them without counting
-an error. ``tp_dmd_ready`` and ``tp_pf_ready`` stay low until ``ms_idle``
-has been seen high in a cycle after the core left reset; the core domain is
-then open, and ``ms_idle`` is ignored until the next core reset. Eviction and
-use reports are accepted before that.
+``ms_fill`` beats as soon as ``ms_fill_ready`` rises and drops them without
+counting an error. ``tp_dmd_ready`` and ``tp_pf_ready`` stay low until
+``ms_idle`` is seen high in a cycle out of reset, counting the cycle in which
+the core logic leaves reset. The two readies rise in the cycle after the first
+such cycle with ``ms_idle`` high. The core domain is open from then on, and
+``ms_idle`` is ignored until the next core reset. Eviction and use reports are
+accepted before that.
 
-**Control reset alone.** Registers return to their reset values, every level
-to 2, the averages to 0, and the throttle link drops valid. A message with the
-level of each of the 16 sources is then pending, so the prefetchers learn the
-reset levels (see counters and throttling). The core domain
-keeps its entries and filter, but zeroes its interval counts and restarts the
-interval while the control domain is in reset, and uses the reset values of
-``CONTROL``, ``INTERVAL`` and ``RESERVE`` meanwhile.
+**Control reset alone.** It keeps ``FILL_ERRORS`` and ``STATUS`` bits 1:0,
+which hold core-domain state. The other registers return to their reset
+values, every level to 2, the averages to 0, and the throttle link drops
+valid. A message with the level of each of the 16 sources is then pending, so
+the prefetchers learn the reset levels (see counters and throttling). The core
+domain keeps its entries and filter, but zeroes its interval counts and
+restarts the interval while the control domain is in reset, and uses the reset
+values of ``CONTROL``, ``INTERVAL`` and ``RESERVE`` meanwhile.
 
 **First cycle after a reset.** A transfer offered in the first cycle that a
 ready is high is accepted and handled as in normal operation.

@@ -718,8 +718,8 @@ report replaces these figures.
 
 **Routing layers.** Signals route on M2 to M7, and clock nets on M4 and
 above. The top reserves a third of the M7 tracks for mesh wires over the
-slice. Over a 135 um width there are 2,109 M7 tracks, and 703 are reserved as
-five vertical bands of 141 tracks (9.0 um), one centred in each 27 um of
+slice. The estimate for a 135 um width is 2,109 M7 tracks, with 703 reserved
+as five vertical bands of 141 tracks (9.0 um), one centred in each 27 um of
 width, over the full height. Inside the block each band is an M7 routing
 obstruction. The delivered LEF turns this round: the bands are open, so that
 the top can route in them, and M7 outside them is obstructed, because the
