@@ -42,10 +42,10 @@
       "+test=lookup",
       "+test=completion",
       "+test=promote",
-      "+test=core_reset",
+      "+test=core_reset +then=reset_edge",
       "+test=ctl_reset",
       "+test=filter",
-      "+test=full_queue",
+      "+test=full_queue +then=reserve_wrap",
       "+test=throttle",
       "+test=registers",
       "+test=random +seed=1",

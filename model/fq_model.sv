@@ -844,9 +844,13 @@ package fq_model_pkg;
       check(s.tp_drsp_valid === 1'b0 && s.tp_prsp_valid === 1'b0 && s.tp_fill_valid === 1'b0 &&
             s.tp_wake_valid === 1'b0 && s.db_wr_valid === 1'b0 && s.ms_req_valid === 1'b0 && s.tp_way_valid === 1'b0,
             c, "reset", "a core valid output is high while the core is in reset");
+      quiet_readies(s);
+    endfunction
+
+    function void quiet_readies(fq_sample_t s);
       check(s.tp_dmd_ready === 1'b0 && s.tp_pf_ready === 1'b0 && s.tp_evict_ready === 1'b0 &&
             s.tp_use_ready === 1'b0 && s.ms_fill_ready === 1'b0,
-            c, "reset", "a core ready output is high while the core is in reset");
+            s.cycle, "reset", "a core ready output is high while the core is in reset");
     endfunction
 
     // ONE CLK CYCLE s, WITH THE NEXT CYCLE n FOR THE ANSWERS AND THE NEXT ms_req
@@ -868,8 +872,11 @@ package fq_model_pkg;
 
       interval_tick(c);
 
-      // The assertion of a reset passes two synchronizer flops, so the first cycles after it are not judged.
+      // The assertion of a reset passes two synchronizer flops, so the logic is in reset from the second cycle after
+      // the one in which rst_n falls. Only the readies are judged in the first two cycles of the reset, because the
+      // registered valids fall a cycle later and the transfers before it are lost with the reset.
       if (c <= core_assert + 3) begin
+        if (c >= core_assert + 2) quiet_readies(s);
         record(c, 1);
         p = s;
         return;
@@ -882,6 +889,8 @@ package fq_model_pkg;
       end
       look = (n.rst_n === 1'b1) && (n.cycle == c + 1);
 
+      // Readies first, so that a beat taken in the opening cycle finds the core open
+      readies(s);
       msreq_transfer(s);
       msreq_choice(s, n, look);
       fill_beat(s);
@@ -897,7 +906,6 @@ package fq_model_pkg;
           ent[e].promo = PR_CANCELLED;
           mark(CV_PROMO_CANCELLED);
         end
-      readies(s);
       prefetch_port(s);
       reports(s);
       if (s.tp_dmd_valid === 1'b1 && s.tp_dmd_ready === 1'b1) begin
@@ -1548,6 +1556,9 @@ package fq_model_pkg;
       if (s.ctl_rst_n === 1'b1 && !prev_ctl_rst_n) ctl_release = x;
       prev_ctl_rst_n = (s.ctl_rst_n === 1'b1);
       if (x <= ctl_assert + 2) begin
+        if (x == ctl_assert + 2)
+          check(s.axi_awready === 1'b0 && s.axi_wready === 1'b0 && s.axi_arready === 1'b0, j, "reset",
+                "an AXI ready is high in the first cycle of the control reset");
         q = s;
         return;
       end

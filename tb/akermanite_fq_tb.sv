@@ -69,6 +69,7 @@ package fq_bench_pkg;
     // BENCH STATE
     fq_model      model = new();
     string        test = "";
+    int           test_start;
     int           seed = 1;
     int           cycle = -1;
     int           ctl_cycle = -1;
@@ -270,7 +271,7 @@ package fq_bench_pkg;
       prev = cur;
       have_prev = 1;
       if (done) return;
-      if (cycle >= max_cycles) begin
+      if (cycle - test_start >= max_cycles) begin
         $display("CHECK FAIL cycle %0d watchdog: test %s did not finish within %0d cycles", cycle, test, max_cycles);
         bench_errors++;
         finish_run();
@@ -556,7 +557,7 @@ package fq_bench_pkg;
           ms_phase = 0;
           ms_last_done = ms_cur;
         end else if (ms_inject.size() > 0) begin
-          if (cur.rst_n === 1'b1 && model.core_open) begin
+          if (cur.rst_n === 1'b1 && (model.core_open || cur.tp_dmd_ready === 1'b1)) begin
             if (ms_inject[0] == INJ_BAD_ID || ms_inject[0] == INJ_DONE_AGAIN || ms_inject[0] == INJ_GIVEN_ID) inj_id++;
             else inj_order++;
           end
@@ -875,7 +876,7 @@ package fq_bench_pkg;
       wait_cycles(12);
       rst_n_next = 1;
       ctl_rst_n_next = 1;
-      while (!model.core_open && cycle < 60) @(tick);
+      while (!model.core_open && cycle - test_start < 60) @(tick);
       bench_check(model.core_open, "core did not open after power-on reset");
       wait_cycles(8);
     endtask
@@ -2116,6 +2117,147 @@ package fq_bench_pkg;
       require('{CV_THR_CUT_BY_RESET, CV_AXI_FIRST_WRITE, CV_AXI_FIRST_READ, CV_RESET_MESSAGES, CV_RESET_MSG_MOVED});
     endtask
 
+    // Five core input links
+    localparam int EDGE_PORTS = 5;
+
+    function void edge_sample(output bit valid[EDGE_PORTS], output bit ready[EDGE_PORTS]);
+      valid = '{cur.tp_dmd_valid === 1'b1, cur.tp_pf_valid === 1'b1, cur.tp_evict_valid === 1'b1, cur.tp_use_valid === 1'b1,
+                cur.ms_fill_valid === 1'b1};
+      ready = '{cur.tp_dmd_ready !== 1'b0, cur.tp_pf_ready !== 1'b0, cur.tp_evict_ready !== 1'b0, cur.tp_use_ready !== 1'b0,
+                cur.ms_fill_ready !== 1'b0};
+    endfunction
+
+    // rst_n falls in cycle f, and the core logic is in reset from f + 2, behind the two synchronizer flops. A demand,
+    // a prefetch, an eviction report, two use reports and a fill beat are offered from f + 2 with ms_idle high, and
+    // held through the reset. Every ready must be low from f + 2, so that each offer is taken only after the reset
+    // and handled as in normal operation: the demand and the prefetch are answered, the evicted line hits the filter,
+    // the use reports show in the average of source 3, and the beat, which has no read, counts as an id error.
+    task core_reset_edge();
+      logic [31:0] d;
+      logic [45:0] demand = fresh();
+      logic [45:0] evicted = fresh();
+      string names[EDGE_PORTS] = '{"tp_dmd", "tp_pf", "tp_evict", "tp_use", "ms_fill"};
+      int taken[EDGE_PORTS];
+      string early = "";
+      string never = "";
+      int f = cycle + 1;
+      int r = f + 8;
+      bench_check(ms_reads.size() == 0, "a read is outstanding before the core reset edge");
+      foreach (taken[i]) taken[i] = NEVER;
+      rst_n_next = 0;
+      dmd_at(demand, f + 2);
+      pf_at(fresh(), 1, f + 2, 1);
+      ev_at(evicted, 2, f + 2, 1);
+      use_at(3, f + 2, 1);
+      use_at(3, f + 2, 1);
+      ms_inject.push_back(INJ_GIVEN_ID);
+      inj_given.push_back(5);
+      inj_not_before = f + 2;
+
+      while (cycle < r + 12) begin
+        bit valid[EDGE_PORTS];
+        bit ready[EDGE_PORTS];
+        string missing = "";
+        string high = "";
+        @(tick);
+        if (cycle == r - 1) rst_n_next = 1;
+        edge_sample(valid, ready);
+        if (cycle == f) bench_check(cur.rst_n === 1'b0, "rst_n not low in its planned cycle");
+        for (int i = 0; i < EDGE_PORTS; i++) begin
+          if (cycle == f + 2 && !valid[i]) missing = {missing, " ", names[i]};
+          if (cycle >= f + 2 && cycle <= r + 2 && ready[i]) high = {high, " ", names[i]};
+          if (valid[i] && ready[i] && taken[i] == NEVER) taken[i] = cycle;
+        end
+        bench_check(missing == "", {"not offered in f + 2:", missing});
+        bench_check(high == "", $sformatf("readies high in f + %0d, with the core logic in reset from f + 2 to f + %0d:%s",
+                                          cycle - f, r + 1 - f, high));
+      end
+      inj_not_before = 0;
+      for (int i = 0; i < EDGE_PORTS; i++)
+        if (taken[i] == NEVER) never = {never, " ", names[i]};
+        else if (taken[i] < r + 3) early = {early, $sformatf(" %s in f + %0d", names[i], taken[i] - f)};
+      bench_check(early == "", {"offers taken before the core left reset:", early});
+      bench_check(never == "", {"offers not taken after the core reset:", never});
+
+      // each offer handled after the reset
+      axi_write(A_INTERVAL, 256);
+      pf_at(evicted, 2, 0);
+      wait_offers(40);
+      wait_until(model.ival_end + 100);
+      axi_read(A_AVERAGE + 12'h034, d);
+      bench_check(d == 1, $sformatf("used average of source 3 is %0d after two use reports, expected 1", d));
+      axi_read(A_FILL_ERRORS, d);
+      bench_check(d == 32'h0001_0000, $sformatf("FILL_ERRORS %h after the beat offered at the core reset, expected one id error", d));
+      drain(400);
+    endtask
+
+    // ctl_rst_n falls in ctl_clk cycle F, and the control logic is in reset from F + 2. A write is offered from F + 1
+    // and a read from F + 2, with bready and rready high. No ready may be high in either clk cycle of F + 2, and each
+    // access must be taken after the reset and answered.
+    task ctl_reset_edge();
+      logic [31:0] d;
+      int fall;
+      int rise;
+      int write_taken = NEVER;
+      int write_done = NEVER;
+      int read_taken = NEVER;
+      int read_done = NEVER;
+      int t0;
+
+      ctl_reset_assert(0);
+      fall = cur.ctl_cycle;
+      wait_cycles(1);
+      axi_write_nb(A_RESERVE, 9);
+      wait_cycles(1);
+      bench_check(cur.ctl_cycle == fall + 1 && cur.axi_awvalid === 1'b1 && cur.axi_wvalid === 1'b1,
+                  "write not offered in F + 1");
+      wait_cycles(1);
+      axi_read_nb(A_ID);
+      for (int k = 0; k < 2; k++) begin
+        string high = "";
+        wait_cycles(1);
+        bench_check(cur.ctl_cycle == fall + 2 && cur.axi_arvalid === 1'b1 && cur.axi_awvalid === 1'b1 &&
+                    cur.axi_wvalid === 1'b1 && cur.axi_rready === 1'b1 && cur.axi_bready === 1'b1,
+                    $sformatf("read and write not both offered in clk cycle %0d of F + 2", k));
+        if (cur.axi_awready !== 1'b0) high = {high, " axi_awready"};
+        if (cur.axi_wready !== 1'b0) high = {high, " axi_wready"};
+        if (cur.axi_arready !== 1'b0) high = {high, " axi_arready"};
+        bench_check(high == "", $sformatf("readies high in clk cycle %0d of F + 2:%s", k, high));
+      end
+
+      // ctl_reset_assert writes off an access taken in F + 2 as lost, after the checks above have reported it.
+      ctl_reset_assert(4);
+      ctl_reset_release();
+      rise = cur.ctl_cycle;
+      t0 = cycle;
+      while ((write_done == NEVER || read_done == NEVER) && cycle < t0 + 60) begin
+        @(tick);
+        if (cur.axi_awvalid === 1'b1 && cur.axi_awready === 1'b1 && write_taken == NEVER) write_taken = cur.ctl_cycle;
+        if (cur.axi_arvalid === 1'b1 && cur.axi_arready === 1'b1 && read_taken == NEVER) read_taken = cur.ctl_cycle;
+        if (cur.axi_bvalid === 1'b1 && cur.axi_bready === 1'b1 && write_taken < cur.ctl_cycle) write_done = cur.ctl_cycle;
+        if (cur.axi_rvalid === 1'b1 && cur.axi_rready === 1'b1 && read_taken < cur.ctl_cycle) read_done = cur.ctl_cycle;
+      end
+      bench_check(write_taken != NEVER && write_taken >= rise + 3 && write_done != NEVER,
+                  "write offered from F + 1 not taken and answered after the reset");
+      bench_check(read_taken != NEVER && read_taken >= rise + 3 && read_done != NEVER,
+                  "read offered in F + 2 not taken and answered after the reset");
+      axi_read(A_RESERVE, d);
+      bench_check(d == 9, $sformatf("RESERVE %0d after the write offered at the control reset, expected 9", d));
+      axi_write(A_RESERVE, 4);
+    endtask
+
+    // TEST: TRANSFERS AT THE EDGE OF EACH RESET
+    task test_reset_edge();
+      max_cycles = 3000;
+      bring_up();
+      quick_answers();
+      core_reset_edge();
+      ctl_reset_edge();
+      drain(400);
+      require('{CV_OPEN_FIRST_DEMAND, CV_OPEN_FIRST_PREFETCH, CV_FIRST_EVICT, CV_FIRST_USE, CV_ERR_ID, CV_FILTER_DROP,
+                CV_AXI_FIRST_WRITE, CV_AXI_FIRST_READ, CV_RESET_MESSAGES});
+    endtask
+
     // Every word of both banks takes an insertion while empty, so each one is a plain write, then answers a lookup of
     // its line; a few read-modify-write insertions follow. All of it falls in one interval of 1000 cycles. Line w
     // takes word w of bank 0 and word w ^ m of bank 1, and m and the bit offsets change with every sweep.
@@ -2379,6 +2521,77 @@ package fq_bench_pkg;
       drain(800);
       require('{CV_RESERVE_RETRY, CV_DMD_IN_RESERVE, CV_DMD_RETRY_FULL, CV_DUP_OF_RETRIED, CV_PF_ON_OWN_AFTER_RETRY,
                 CV_ALLOC_AFTER_RELEASE, CV_PF_RETRY_BY_DEMAND});
+    endtask
+
+    // A prefetch to a new line is transferred in t and a demand to another new line in t + 1, so both are looked up
+    // in t + 2 while held lines keep some entries in flight. The prefetch is admitted only if the free entries, less
+    // the one the demand takes, number more than RESERVE. The cases sit on both sides of that bound and at RESERVE 63,
+    // the largest value of the field, which must stop every admission.
+    task reserve_pair(int reserve, int held, bit with_demand);
+      logic [45:0] fillers[$];
+      logic [45:0] a = fresh();
+      logic [45:0] b = fresh();
+      int room = ENTRIES - held - (with_demand ? 1 : 0);
+      int outcome = (room > reserve) ? P_ADMIT : P_RETRY;
+      int t0 = cycle;
+      int t;
+      axi_write(A_RESERVE, reserve);
+      for (int i = 0; i < held; i++) begin
+        fillers.push_back(fresh());
+        ms_hold[fillers[i]] = NEVER;
+        dmd_at(fillers[i], 0);
+      end
+      wait_offers(100);
+      while (model.free_count(cycle) > ENTRIES - held && cycle < t0 + 150) @(tick);
+      bench_check(model.free_count(cycle) == ENTRIES - held,
+                  $sformatf("%0d entries free before the pair, expected %0d", model.free_count(cycle), ENTRIES - held));
+
+      ms_hold[a] = NEVER;
+      ms_hold[b] = NEVER;
+      t = cycle + 2;
+      pf_at(a, 1, t);
+      if (with_demand) dmd_at(b, t + 1);
+      wait_until(t);
+      bench_check(cur.tp_pf_valid === 1'b1 && cur.tp_pf_ready === 1'b1 && cur.tp_pf_addr === a,
+                  "prefetch of the pair not transferred in its planned cycle");
+      wait_until(t + 1);
+      if (with_demand)
+        bench_check(cur.tp_dmd_valid === 1'b1 && cur.tp_dmd_ready === 1'b1 && cur.tp_dmd_addr === b,
+                    "demand of the pair not transferred in its planned cycle");
+      wait_until(t + 3);
+      if (with_demand)
+        bench_check(cur.tp_drsp_valid === 1'b1 && cur.tp_drsp_outcome === 2'(D_ALLOC),
+                    $sformatf("demand of the pair answered valid %b outcome %0d, expected an allocation", cur.tp_drsp_valid,
+                              cur.tp_drsp_outcome));
+      bench_check(cur.tp_prsp_valid === 1'b1 && cur.tp_prsp_outcome === 2'(outcome),
+                  $sformatf("RESERVE %0d, %0d held, demand %0d: prefetch answered valid %b outcome %0d, expected %0d", reserve,
+                            held, with_demand, cur.tp_prsp_valid, cur.tp_prsp_outcome, outcome));
+
+      foreach (fillers[i]) ms_hold.delete(fillers[i]);
+      ms_hold.delete(a);
+      ms_hold.delete(b);
+      while (!model.idle() && cycle < t + 300) @(tick);
+      bench_check(model.idle(), "lines of the pair not all released");
+    endtask
+
+    // TEST: RESERVE BESIDE A DEMAND ALLOCATION
+    task test_reserve_wrap();
+      max_cycles = 4000;
+      bring_up();
+      quick_answers();
+      reserve_pair(63, 0, 1);
+      reserve_pair(62, 0, 1);
+      reserve_pair(31, 0, 1);
+      reserve_pair(30, 0, 1);
+      reserve_pair(63, 0, 0);
+      reserve_pair(63, 12, 1);
+      reserve_pair(63, 30, 1);
+      reserve_pair(63, ENTRIES - 1, 1);
+      reserve_pair(0, ENTRIES - 2, 1);
+      reserve_pair(0, ENTRIES - 1, 1);
+      axi_write(A_RESERVE, 4);
+      drain(400);
+      require('{CV_PF_RETRY_BY_DEMAND, CV_TWO_ALLOCS, CV_RESERVE_RETRY, CV_DMD_IN_RESERVE});
     endtask
 
     // TEST: THROTTLING
@@ -2852,29 +3065,44 @@ package fq_bench_pkg;
     endtask
 
     // RUN SELECTION
-    task run();
-      if (!$value$plusargs("test=%s", test)) test = "random";
-      if ($value$plusargs("seed=%d", seed)) ;
-      trace = $test$plusargs("trace");
-      void'($urandom(seed));
-      @(tick);
+    // +then names a second test that follows the first in the same run, from
+    // its own power-on reset, so that short tests share a run.
+    task run_test();
+      test_start = cycle;
       case (test)
-        "workload":   test_workload();
-        "lookup":     test_lookup();
-        "completion": test_completion();
-        "promote":    test_promote();
-        "core_reset": test_core_reset();
-        "ctl_reset":  test_ctl_reset();
-        "filter":     test_filter();
-        "full_queue": test_full_queue();
-        "throttle":   test_throttle();
-        "registers":  test_registers();
-        "random":     test_random();
+        "workload":     test_workload();
+        "lookup":       test_lookup();
+        "completion":   test_completion();
+        "promote":      test_promote();
+        "core_reset":   test_core_reset();
+        "ctl_reset":    test_ctl_reset();
+        "reset_edge":   test_reset_edge();
+        "filter":       test_filter();
+        "full_queue":   test_full_queue();
+        "reserve_wrap": test_reserve_wrap();
+        "throttle":     test_throttle();
+        "registers":    test_registers();
+        "random":       test_random();
         default: begin
           $display("CHECK FAIL bench: unknown test %s", test);
           bench_errors++;
         end
       endcase
+    endtask
+
+    task run();
+      string then_test;
+      if (!$value$plusargs("test=%s", test)) test = "random";
+      if ($value$plusargs("seed=%d", seed)) ;
+      trace = $test$plusargs("trace");
+      void'($urandom(seed));
+      @(tick);
+      run_test();
+      if ($value$plusargs("then=%s", then_test)) begin
+        $display("NOTE cycle %0d: test %s done, test %s follows", cycle, test, then_test);
+        test = then_test;
+        run_test();
+      end
       finish_run();
     endtask
 
