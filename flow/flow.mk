@@ -4,7 +4,8 @@ FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/akermanite_fq/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # The A0 database is the result of the closure ECO (make eco) on the routed
-# database: Vt swaps only, which keep every wire (runs/eco_routing.rst).
+# database: Vt swaps, and any hold buffers with their nets routed while
+# every other wire is held (runs/eco_routing.rst).
 ECO_THREADS   = 8
 A0_VARIANT    = eco
 A0_RESULTS    = $(FLOW_BUILD)/results/asap7/akermanite_fq/$(A0_VARIANT)
@@ -335,10 +336,11 @@ report-routed: $(A0_DB)
 # Setup repair on the final database with the parasitics of its final report
 # (eco/repair.tcl, which the B0 rounds share), as the ORFS variant eco, on
 # which the stock final steps run. At A0 it swaps LVT cells on the paths that
-# miss the margin for their SLVT twins, which keep every pin shape, so no net
-# is routed again. Hold is repaired with no margin, and a hold buffer, which
-# one build of A0 run 2 needed, stops the stage, so that the A0 database
-# keeps every wire of its own routing.
+# miss the margin for their SLVT twins, which keep every pin shape. Hold is
+# repaired with no margin, except on paths from input ports, which this
+# session reads up to 5.5 ps better than sign-off and which are repaired to
+# 6 ps. The nets of any hold buffer are routed as in the B0 rounds, with
+# every other wire held.
 FLOW_ECO_INPUTS = eco/repair.tcl eco/route_nets.tcl eco/check_routes.tcl eco/wire_shapes.tcl scripts/open_block.tcl
 ORFS_ECO        = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
@@ -353,7 +355,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/final.odb
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) ECO_START=$(CURDIR)/$(FLOW_BUILD)/final.odb ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
-	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=vt_swap ECO_HOLD_MARGIN=0 \
+	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=vt_swap ECO_HOLD_MARGIN=0 ECO_PORT_HOLD_MARGIN=6 ECO_ROUTE=1 \
 	  RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
