@@ -4,8 +4,8 @@ FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/akermanite_fq/base
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # The A0 database is the result of the closure ECO (make eco) on the routed
-# database: Vt swaps, and any hold buffers with their nets routed while
-# every other wire is held (runs/eco_routing.rst).
+# database: Vt swaps, and any slew and hold buffers with their nets routed
+# while every other wire is held (runs/eco_routing.rst).
 ECO_THREADS   = 8
 A0_VARIANT    = eco
 A0_RESULTS    = $(FLOW_BUILD)/results/asap7/akermanite_fq/$(A0_VARIANT)
@@ -27,8 +27,8 @@ FLOW_OPENROAD = FLOW_LIBS='$(FLOW_SLOW_LIBS)' openroad -no_init -no_splash -exit
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs changes. Each stamp holds a
-# hash of its inputs and of the stamp before it, and is rewritten only when
-# that hash changes.
+# hash of its inputs, of any settings given as the third argument and of the
+# stamp before it, and is rewritten only when that hash changes.
 FLOW_SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/fq_clock_gate.sv flow/synth.tcl flow/abc.script \
   flow/config.mk
 FLOW_FLOORPLAN_INPUTS = flow/akermanite_fq.sdc $(sort $(wildcard constraints/*.sdc)) flow/floorplan.tcl \
@@ -37,7 +37,7 @@ FLOW_PLACE_INPUTS     = flow/scan_stitch.tcl flow/supplies.tcl
 
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ $(if $(2),cat $(2);) sha256sum $(1); echo 'ENTRIES=$(ENTRIES) $(FLOW_DONT_USE)'; } | sha256sum > $@.new
+	@{ $(if $(2),cat $(2);) sha256sum $(1); echo 'ENTRIES=$(ENTRIES) $(FLOW_DONT_USE)$(if $(3), $(3))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -336,16 +336,21 @@ report-routed: $(A0_DB)
 # Setup repair on the final database with the parasitics of its final report
 # (eco/repair.tcl, which the B0 rounds share), as the ORFS variant eco, on
 # which the stock final steps run. At A0 it swaps LVT cells on the paths that
-# miss the margin for their SLVT twins, which keep every pin shape. Hold is
-# repaired with no margin, except on paths from input ports, which this
+# miss the margin for their SLVT twins, which keep every pin shape. Design
+# repair buffers or splits any net whose loads see more than 88% of the
+# slew limit, since detailed routing can leave a buffered net over it. Hold
+# is repaired with no margin, except on paths from input ports, which this
 # session reads up to 5.5 ps better than sign-off and which are repaired to
-# 6 ps. The nets of any hold buffer are routed as in the B0 rounds, with
-# every other wire held.
+# 6 ps. The nets of new buffers are routed as in the B0 rounds, with every
+# other wire held.
 FLOW_ECO_INPUTS = eco/repair.tcl eco/route_nets.tcl eco/check_routes.tcl eco/wire_shapes.tcl scripts/open_block.tcl
+FLOW_ECO_SETTINGS = ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
+  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=12 ECO_CAP_MARGIN=10 ECO_SETUP_SEQUENCE=vt_swap \
+  ECO_HOLD_MARGIN=0 ECO_PORT_HOLD_MARGIN=6 ECO_ROUTE=1
 ORFS_ECO        = $(ORFS_ROUTE) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/global_route.stamp flow-inputs
-	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(FLOW_BUILD)/global_route.stamp)
+	$(call flow_stamp,$(FLOW_ECO_INPUTS),$(FLOW_BUILD)/global_route.stamp,$(FLOW_ECO_SETTINGS))
 
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.odb
@@ -354,9 +359,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/final.odb
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) ECO_START=$(CURDIR)/$(FLOW_BUILD)/final.odb ECO_SPEF=$(CURDIR)/$(FLOW_RESULTS)/6_final.spef \
-	  ECO_SDC=flow/akermanite_fq.sdc ECO_BUDGET=0 \
-	  ECO_REPAIR_DESIGN=0 ECO_SETUP_SEQUENCE=vt_swap ECO_HOLD_MARGIN=0 ECO_PORT_HOLD_MARGIN=6 ECO_ROUTE=1 \
-	  RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	  $(FLOW_ECO_SETTINGS) RUN_SCRIPT=eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $@
