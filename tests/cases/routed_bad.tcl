@@ -42,7 +42,7 @@ $encoder end
 # A leaf clock buffer of clk swapped for a hold delay cell, which spreads
 # the clk arrivals far past the target.
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  if {![string match clkbuf_leaf_* [$inst getName]] || [string match *ctl_clk [$inst getName]]} continue
   set output [$inst findITerm Y]
   if {[$output getNet] eq "NULL" || ![string match clknet_* [[$output getNet] getName]]} continue
   $inst swapMaster [$db findMaster HB4xp67_ASAP7_75t_L]
