@@ -1,11 +1,13 @@
 B0 rounds
 =========
 
-B0 starts from the A0 database of A0 run 2 (``runs/a0_run2.rst``), the
-closure ECO's result, and raises the periods to 1.111 ns (``clk``) and
+The delivered B0 starts from the A0 database of release 1.2
+(``runs/release.rst``), the closure ECO's result, and raises the periods to 1.111 ns (``clk``) and
 2.222 ns (``ctl_clk``). Each round is ``eco/roundN.tcl`` on the database
 that the round before left, run by ``make b0`` in the clean clone of that
-run, followed by the stock final report and GDS.
+run, followed by the stock final report and GDS. The sections below record
+the rounds as first run on A0 run 2's database (``runs/a0_run2.rst``), and
+the round table gives the rows of every build since.
 
 A0 at 1.111 ns
 --------------
@@ -161,6 +163,9 @@ start    -27.2 ps   -3,522 ps  +3.9 ps   0.317 ns   8.8%   n/a                  
 2 t4a    +10.8 ps   0          +6.8 ps   0.270 ns   9.8%   25, 2.3 um2 (0.03%)   0 (0%)  73        SIGNOFF PASS
 1 rel11  n/r        n/r        n/r       n/r        9.7%   0 (0.00%)             0 (0%)  0         n/r
 2 rel11  +13.9 ps   0          +7.6 ps   0.274 ns   9.7%   27, 2.6 um2 (0.03%)   0 (0%)  70        SIGNOFF PASS
+0 rel12  -33.1 ps   -4,554 ps  +5.4 ps   n/r        7.9%   n/a                   n/a     n/a       n/a
+1 rel12  n/r        n/r        n/r       n/r        9.0%   0 (0.00%)             0 (0%)  0         n/r
+2 rel12  +13.2 ps   0          +8.1 ps   0.275 ns   9.0%   162, 11.8 um2, 0.14%  0 (0%)  345       SIGNOFF PASS
 =======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
 
 The start row is the round's own timing of the A0 database at 1.111 ns;
@@ -177,6 +182,18 @@ round's log states. Round 2 there met every target: hold +7.6 ps at FF
 (``scan_in[15]``), worst slew 0.274 ns, setup +13.9 ps with TNS 0, 27
 cells (2 slew buffers, 7 hold buffers on scan inputs, 18 on port
 inputs), 0 moved, SLVT 9.7%, 70 nets rerouted in three routing attempts.
+
+The rel12 rows are release 1.2's build, of the mended RTL
+(``runs/release.rst``), whose round 2 is the delivered B0. Its row 0 is
+the round's own timing of that A0 at 1.111 ns (447 failing endpoints).
+Round 1 swapped 649 cells. Round 2 met every target: hold +8.1 ps at FF
+(a scan input of ``u_lookup.g_entry[10]``), worst slew 0.275 ns, setup
++13.2 ps with TNS 0, 0 moved, SLVT 9.0%. It found no net over 290 ps, so
+its 162 cells are all hold buffers: 24 from hold repair on the endpoints
+under 8 ps (9 scan inputs, 15 from input ports) and 138 on paths from
+input ports under 14 ps, far more than the 18 of release 1.1, since many
+more port paths of this build read under 14 ps in the round's timing. It
+rerouted 345 nets in three routing attempts.
 
 First round 2 trial
 -------------------

@@ -55,6 +55,14 @@ B0 trial t4b               ECO route     n/r       n/r       n/r    n/r       n/
 release 1.1, A0            detail route  n/r       n/r       n/r    0         0    8,573      release.rst
 release 1.1, A0            sign-off      +10.4     0         +4.2   n/r       0    8,573      release.rst
 release 1.1, B0 round 2    sign-off      +13.9     0         +7.6   n/r       0    8,576      release.rst
+release 1.2, A0            clock tree    +23.9     0         +9.0   n/r       n/r  n/r        release.rst
+release 1.2, A0            global route  +20.2     0         +9.8   0         n/r  8,569      release.rst
+release 1.2, A0            detail route  n/r       n/r       n/r    0         0    8,569      release.rst
+release 1.2, A0            final stage   +10.7     0         -0.1   n/r       n/r  8,569      release.rst
+release 1.2, A0 no repair  sign-off      +10.7     0         +6.2   n/r       0    8,570      release.rst
+release 1.2, A0            sign-off      +10.6     0         +6.2   n/r       0    8,570      release.rst
+release 1.2, B0 round 1    ECO           +13.2     0         +5.4   n/r       n/r  8,570      b0_rounds.rst
+release 1.2, B0 round 2    sign-off      +13.2     0         +8.1   n/r       0    8,582      b0_rounds.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
@@ -89,3 +97,7 @@ markers (t3c failed routing and DRC on 14 corner-spacing markers).
 The t4b row is a trial of 115 cells and 232 nets, whose router's check
 was killed for memory after its second routing attempt; its timing was
 not recorded.
+The release 1.2 rows are the build of the mended RTL. Its "A0 no repair"
+row is the sign-off of the closure ECO without design repair, which
+failed on slew (40 pins over 0.32 ns at SS), and its final stage row the
+flow's own timing before the closure ECO.

@@ -157,6 +157,172 @@ Earlier attempts at this release:
 Not yet run for this release: ``signoff run --release`` on both
 configurations, and the DRC draws with other seeds on its databases.
 
+Release 1.2
+-----------
+
+Release 1.2 carries two RTL mends into both databases: the prefetch room
+test compared RESERVE + 1 in a count too narrow for 64, and every ready was
+still high in the first cycle of its domain's synchronized reset (the
+plan's section on RTL freeze). The bench's new ``reserve_wrap`` and
+``reset_edge`` tests fail on the RTL of ``7a46a95`` and pass on the mended
+one. A0 was rebuilt from synthesis and B0's two rounds were run again on it.
+
+The build ran in a clean clone with the locked limits beside it, in four
+steps, as faults of the closure ECO's settings came to light (the start of
+the second step was not recorded):
+
+=============  =========  =========  ================================================
+commit         start      end        what ran and how it ended
+=============  =========  =========  ================================================
+``9e1b721``    23:53:16   00:56:51   ``make build/flow/eco.odb views b0 views-b0``:
+                                     synthesis to detailed routing, then the closure
+                                     ECO stopped on one hold buffer, since its
+                                     routing was off
+``ddc0721``    n/r        01:13:44   the same targets: the closure ECO with hold
+                                     from input ports repaired to 6 ps and routed;
+                                     stopped in the views to start ``make signoff``
+``2a47f0f``    01:13:52   01:41:50   ``make signoff``: A0 sign-off failed on slew;
+                                     stopped during B0 round 2
+``1c3cb37``    01:43:02   03:01:15   ``make signoff SIGNOFF_FLAGS=--record``, exit 0
+=============  =========  =========  ================================================
+
+Times are UTC, from 21 to 22 December. Each step reused the stages before
+the one whose inputs changed, by their stamps, so the last step redid the
+closure ECO, the views, both B0 rounds, both sign-off runs and all our own
+checks on the routed database of the first step. Threads: 8 for the flow,
+12 for detailed routing and the B0 rounds, 8 for the closure ECO, and 5
+jobs for each sign-off run. From the first start to the last end took 3 h
+08 min.
+
+Detailed routing took 41 min 51 s at 12 threads: 8 iterations, 19,691
+violations after the first and 0 after the last, 502,390 um of wire, 26.6
+GB at the peak. Global routing had read setup +20.2 ps and hold +9.8 ps
+with no overflow, and the final report +10.7 ps and -0.1 ps.
+
+The closure ECO met two faults that the earlier builds had not:
+
+* One path from an input port, ``axi_wdata`` into
+  ``u_csr.accuracy_high[1]``, had -0.1 ps of hold at FF. A hold buffer
+  stopped the stage while its routing was off, and a buffer repaired to 0
+  ps would still fail sign-off, which reads such paths up to 5.5 ps worse.
+  The closure ECO now repairs paths from input ports to 6 ps (10 hold
+  buffers) and routes the new nets as the B0 rounds do.
+* Sign-off then failed A0 on slew: 40 pins over 0.32 ns at SS, worst
+  ``_062475_/A2`` at 0.3695 ns (0.4001 ns at FF), all loads of net8696, a
+  buffered net of 99 loads in a 23 x 16 um area driven by
+  ``place8699``, a ``BUFx10_ASAP7_75t_SL`` with no faster twin. The
+  closure ECO had no design repair. It now runs it with round 2's margins,
+  which split net8696's loads with one buffer. The ECO's settings were
+  also not in the stage's stamp, so changing them alone would not have
+  rebuilt A0; they are now.
+
+In the last step the closure ECO added 11 cells (1.2 um2) and swapped one
+driver to SLVT, and routed 32 nets (22 touched, 10 beside the router's
+markers) in three attempts with 0 markers left on them. Round 1 started
+from setup -33.1 ps with 447 failing endpoints at 1.111 ns and swapped 649
+cells. Round 2 found no net over 290 ps, put 24 hold buffers on the 24
+endpoints under 8 ps at FF (9 scan inputs, 15 from input ports) and 138
+more on paths from input ports under 14 ps, and routed 345 nets (324
+touched, 21 beside router markers) in three attempts (348, 411 and 182 s
+at 12 threads, 11.5 GB at the peak). Its router's check left 325 markers
+on held wires alone, which the stage lists and does not judge; sign-off's
+routing and DRC checks passed on the result. ``make check-eco`` counted
+61,809 A0 nets with their wire kept and 181 rerouted with a reason (162
+touched, 19 router marker).
+
+.. code-block:: text
+
+    SIGNOFF PASS akermanite_fq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS akermanite_fq_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote ``runs/signoff.csv`` (18 figures for A0, 19 for B0),
+which is committed from this run. Every own check in the target passed:
+FLOORPLAN CHECK, ROUTED CHECK at both corners (with the clk spread as a
+listed miss, below), VIEWS CHECK of A0 and of round 2, CROSSING PASS,
+RESET XCHECK, SCAN SHIFT of A0's and of round 2's netlist (16 chains) and
+ECO CHECK.
+
+=====================  ==================================  ==================================
+figure                 A0, 865 MHz                         B0 round 2, 900 MHz
+=====================  ==================================  ==================================
+setup at SS            +10.6 ps, TNS 0                     +13.2 ps, TNS 0
+hold at FF             +6.2 ps (scan input)                +8.1 ps (scan input)
+worst slew             0.2754 ns at FF (``_063412_/B``)    0.2754 ns at FF (``_063412_/B``)
+SLVT share             7.9%                                9.0%
+IR drop VDD / VSS      2.27% / 1.77%                       2.33% / 1.83%
+power (workload, TT)   54.9 mW                             56.5 mW
+cells                  61,014                              61,176 (162 added, 0.14%)
+DRC windows            57 of 285, 0 markers judged         57 of 285, 0 markers judged
+=====================  ==================================  ==================================
+
+A0's worst setup path is ``u_lookup.demand_addr[29]`` to
+``u_lookup.g_entry[19].u_entry.addr[14]``, and its worst hold
+``u_counters.snapshot[344]`` into the scan input of
+``u_counters.snapshot[410]``. B0's worst setup path is
+``u_fill.beat0_entry[5]`` to ``u_issue.ms_req_addr[38]``, and its worst
+hold ``u_lookup.g_entry[10].u_entry.addr[39]`` into the scan input of
+``addr[44]``. B0 passed the frozen check (0 changes of logic, pins,
+outline and clock tree). Equivalence is as before: every point of both
+netlists against the synthesized one, and 8,932 of 8,976 registers against
+the RTL with the same 44 points on 20,000 random cycles. The mutants check
+caught 28 of 30 (2 proved equivalent), with survivors 8 and 14.
+
+.. image:: release12_a0.png
+   :width: 420
+
+A0's GDS of this build, M2 to M7, drawn by ``flow/gds_image.py``
+(``klayout -zz -rd gds=... -rd image=... -r flow/gds_image.py`` on the
+``eco`` variant's ``6_final.gds``).
+
+Slack between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make report-crossing`` read the worst slack each way between ``clk`` and
+``ctl_clk`` from the corner views of each database, which time the
+hand-off SDC with the views' own extraction:
+
+========  ======  ==============  =====  =========  ==============================
+database  corner  paths           check  slack      endpoint
+========  ======  ==============  =====  =========  ==============================
+A0        SS      clk to ctl_clk  setup  131.9 ps   ``u_throttle`` average bit
+A0        SS      clk to ctl_clk  hold   9.6 ps     ``u_throttle.toggle_seen``
+A0        SS      ctl_clk to clk  setup  306.7 ps   ``u_counters`` count bit
+A0        SS      ctl_clk to clk  hold   155.9 ps   ``u_counters.last_cycle``
+A0        FF      clk to ctl_clk  setup  573.3 ps   ``u_throttle`` average bit
+A0        FF      clk to ctl_clk  hold   2.3 ps     ``u_throttle.toggle_seen``
+A0        FF      ctl_clk to clk  setup  638.4 ps   ``u_counters`` count bit
+A0        FF      ctl_clk to clk  hold   66.6 ps    ``u_counters.last_cycle``
+B0        SS      clk to ctl_clk  setup  89.7 ps    ``u_throttle`` average bit
+B0        SS      clk to ctl_clk  hold   9.6 ps     ``u_throttle.toggle_seen``
+B0        SS      ctl_clk to clk  setup  263.0 ps   ``u_counters`` count bit
+B0        SS      ctl_clk to clk  hold   155.9 ps   ``u_counters.last_cycle``
+B0        FF      clk to ctl_clk  setup  531.0 ps   ``u_throttle`` average bit
+B0        FF      clk to ctl_clk  hold   2.3 ps     ``u_throttle.toggle_seen``
+B0        FF      ctl_clk to clk  setup  594.7 ps   ``u_counters`` count bit
+B0        FF      ctl_clk to clk  hold   66.6 ps    ``u_counters.last_cycle``
+========  ======  ==============  =====  =========  ==============================
+
+So ``ctl_clk`` may reach the pins up to 66.6 ps before ``clk`` and up to
+2.3 ps after it, on both databases. The late side is thin. The views'
+timing reads the hold of ``u_throttle.toggle_seen`` at 2.3 ps at FF, while
+sign-off, with its own extraction, reads the block's worst hold at +6.2
+ps on another path, so the views' figure is the one to trust at the chip
+until sign-off reports these paths itself. Round 2 added no buffer on this
+path, since its own timing read it above 8 ps.
+
+Clock spread
+~~~~~~~~~~~~
+
+``make check-routed`` read ``clk`` arrivals spreading 111.5 ps at SS and
+66.8 ps at FF, against the plan's 90 and 50 ps, and reported each as a
+MISS listed in ``signoff/pending``. A one-off query of the same arrivals,
+split by cell type (not a committed script), showed the cause. The ten
+SRAMs are the earliest sinks (226.6 ps at SS against a mean of 306.0 ps),
+since each is clocked ahead of the registers for the macros' hold, and the
+7,607 flops alone spread 55.6 ps at SS and 35.0 ps at FF. Sign-off's own
+clock skew figure, 55.6 ps at SS, counts the flops alone. The targets stay
+as the plan sets them.
+
 DRC on other windows
 --------------------
 
