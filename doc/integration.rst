@@ -25,9 +25,14 @@ times the two as synchronous clocks and has no synchronizer between them.
 Inside, our clock script matches the insertion delay of ``ctl_clk`` to that
 of ``clk``. The block is timed with both clocks arriving together at its
 pins, and its Liberty model can't show the paths between the two domains.
-The chip must therefore bring both to our pins with equal latency. Any
-difference counts directly against the setup and hold slack of the paths
-between the domains, and the run records give that slack.
+The chip must therefore bring both to our pins with nearly equal latency. A
+later ``ctl_clk`` takes from the hold slack of the paths from ``clk`` to
+``ctl_clk`` and from the setup slack of the paths back, and an earlier one
+the other way round. Timed with the views' own extraction, both delivered
+databases take ``ctl_clk`` from 66.6 ps before ``clk`` to 2.3 ps after it.
+The late side is set by the hold of ``u_throttle.toggle_seen`` at FF, and
+the early side by the hold of ``u_counters.last_cycle`` at FF. ``make
+report-crossing`` prints the worst slack each way at each corner.
 
 Both clocks must run while either reset is asserted, because the resets act
 through synchronizers. In scan shift both run at 10 ns, in phase.
