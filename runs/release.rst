@@ -377,4 +377,7 @@ After release 1.1's build, ``.ci/run`` took 860 s (14 min 20 s) in a
 fresh clone of commit ``5ffabce`` with an empty HOME on the otherwise
 idle machine of that build, the one whose detailed router ran three times
 slower than before.
+After release 1.2's build, ``.ci/run`` took 348 s in a fresh clone of
+commit ``c3c4b6d`` with an empty HOME on the otherwise idle machine of
+that build.
 

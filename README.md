@@ -145,9 +145,10 @@ illegal macro or an unconnected supply, runs `signoff run --early` on the
 placed database and holds the layout to the floorplan and scan targets.
 It then shifts patterns through all 16 scan chains of the placed netlist.
 On an otherwise idle machine, with an empty HOME and a fresh clone,
-`.ci/run` took 860 s at commit `5ffabce` (on the machine of release 1.1's
-build, `runs/release.rst`), 584 s at commit `80dfd4d`, and 1,196 s at commit `511271e`,
-when the parts ran one after another.
+`.ci/run` took 348 s at commit `c3c4b6d` (after release 1.2's build,
+`runs/release.rst`), 860 s at commit `5ffabce` on the slower machine of
+release 1.1's build, and 1,196 s at commit `511271e`, when the parts ran
+one after another.
 
 | command | what it does |
 |---|---|
