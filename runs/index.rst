@@ -63,6 +63,8 @@ release 1.2, A0 no repair  sign-off      +10.7     0         +6.2   n/r       0 
 release 1.2, A0            sign-off      +10.6     0         +6.2   n/r       0    8,570      release.rst
 release 1.2, B0 round 1    ECO           +13.2     0         +5.4   n/r       n/r  8,570      b0_rounds.rst
 release 1.2, B0 round 2    sign-off      +13.2     0         +8.1   n/r       0    8,582      b0_rounds.rst
+release 1.2, A0            release       +10.6     0         +6.2   n/r       0    8,570      release.rst
+release 1.2, B0 round 2    release       +13.2     0         +8.1   n/r       0    8,582      release.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.

@@ -274,6 +274,48 @@ A0's GDS of this build, M2 to M7, drawn by ``flow/gds_image.py``
 (``klayout -zz -rd gds=... -rd image=... -r flow/gds_image.py`` on the
 ``eco`` variant's ``6_final.gds``).
 
+Release runs and DRC draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the build, in the same clone at commit ``eb233e9`` (only documents,
+run records, the pending row's figures and a test case had changed since
+``1c3cb37``), ``signoff run --release`` ran on both configurations at four
+jobs each, beside the first DRC draws:
+
+.. code-block:: text
+
+    signoff run signoff/akermanite_fq.toml -j 4 --release --out ...
+    signoff run signoff/akermanite_fq_b0.toml -j 4 --release --out ...
+    SIGNOFF PASS akermanite_fq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS akermanite_fq_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check passed (2 of 2 and 1 of 1 items), and the record check
+compared each run's figures with ``runs/signoff.csv`` from the build (20 of
+20 and 21 of 21 items). The own row in ``signoff/pending`` did not hold up
+either verdict.
+
+``signoff run --only drc`` then ran with four seeds besides the default on
+both databases, each with its own ``--out``, at two jobs each and up to
+four at a time:
+
+=====  =========  ==============================  =========
+seed   windows    stock markers, A0 / B0          verdict
+=====  =========  ==============================  =========
+none   57 of 285  25,503 / 24,896 in 15 rules     PASS
+1      57 of 285  27,889 / 27,926 in 15 rules     PASS
+2      57 of 285  25,634 / 25,657 in 16 rules     PASS
+3      57 of 285  25,239 / 25,239 in 15 rules     PASS
+4      57 of 285  27,628 / 27,638 in 16 rules     PASS
+=====  =========  ==============================  =========
+
+The first row is the build's own draw. Every run passed its three items on
+both databases: 0 wires, vias or pins missing from the GDS, 0 cells that
+differ between the GDS and the database, and 0 markers in the 258 judged
+rules. The stock-rule markers are not judged. Each draw took 946 to 1,197
+s. Reading each window's place from the extent of its clipped via and
+cell layers (a one-off query, not a committed script), the five draws
+cover 155 distinct windows of A0 and 154 of B0, so about 130 windows of
+each database have not been checked.
 Slack between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

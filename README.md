@@ -21,9 +21,10 @@ checks passed) and for `akermanite_fq_b0` (B0 round 2, 900 MHz, 29
 passed), and every one of our own checks in that target passed. The build
 was not one invocation: the first steps stopped on two faults of the
 closure ECO's settings, and each later step reused the routed database of
-the first. Its `signoff run --release` runs and the DRC draws with other
-seeds have not been run. `signoff/pending` lists one miss of our own, the
-`clk` arrival spread (`clock_skew`, below).
+the first. `signoff run --release` then gave SIGNOFF PASS on both
+configurations, and DRC draws with four other seeds passed on both
+databases (`runs/release.rst`). `signoff/pending` lists one miss of our
+own, the `clk` arrival spread (`clock_skew`, below).
 
 The A0 database is the routed design after the closure ECO, which swaps
 cells for their SLVT twins, buffers nets near the slew limit and paths
@@ -61,12 +62,12 @@ builds. B0 is round 2 of that build, on its round 1 (649 Vt swaps).
 | SLVT share | at most 35% of cells | 7.9% | 9.0% |
 | static IR drop | 3% per rail | 2.27% VDD, 1.77% VSS, at the waiter macros (estimate: SRAM power from the specification's figures) | 2.33% VDD, 1.83% VSS (estimate) |
 | power | | 54.9 mW on the workload (estimate) | 56.5 mW on the workload at 900 MHz (estimate) |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 57 of 285 windows; on release 1.0's databases four more seeds covered 155 windows, every draw passing, `runs/release.rst`) | pass (DRC on 57 of 285 windows) |
+| DRC and LVS | no error beyond a stock block's | pass (DRC in five draws covering 155 of 285 windows, every draw passing, `runs/release.rst`) | pass (DRC in five draws covering 154 of 285 windows) |
 | cells | about 50,000 | 58,103 synthesized, 61,014 placed and routed | 162 added in round 2 (11.8 um2, 0.14% of the A0 cell area, all hold buffers: 24 from hold repair of the endpoints under 8 ps, 9 of them scan inputs, and 138 on paths from input ports under 14 ps), 649 swapped in round 1, 0% moved |
 | demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | same RTL |
 | prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | same RTL |
 | fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | same RTL |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | SIGNOFF PASS, and with `--release` |
 
 Timing through the SRAMs rests on their typical-only Liberty with a 10%
 derate, so those figures are estimates, and so are the power and IR drop,
@@ -113,8 +114,11 @@ Known weaknesses, none of which fails a check:
   (`runs/eco_routing.rst`). The check's markers on held wires alone (325
   on that round, mostly end-of-line rules at the box edges) are listed and
   not judged; sign-off's routing and DRC checks judge the result.
-* Release 1.2 was built in four steps, not one invocation, and its
-  `signoff run --release` runs and DRC draws with other seeds were not run.
+* Release 1.2 was built in four steps, not one invocation; the last
+  reused the routed database of the first, whose inputs had not changed.
+* DRC has run on 155 of the 285 windows of release 1.2's A0 and
+  154 of B0's, over five draws each; the other windows have not
+  been checked.
 * Detailed routing does not repeat between builds of the same inputs
   (`runs/route_repeat.rst`), so every figure after it is that of one
   build.
