@@ -693,18 +693,32 @@ proc overlap {box other} {
   return [expr {$x1 >= $a0 && $x0 <= $a1 && $y1 >= $b0 && $y0 <= $b1}]
 }
 
-# Wired nets with a shape within `margin` of a cell.
-proc nets_near {inst margin} {
-  set bounds [$inst getBBox]
-  set box [list [expr {[$bounds xMin] - $margin}] [expr {[$bounds yMin] - $margin}] \
-    [expr {[$bounds xMax] + $margin}] [expr {[$bounds yMax] + $margin}]]
+# Wired nets with a shape that overlaps one of the boxes. A box may name a
+# layer as its fifth element, and then only wires on that layer and vias
+# with a shape on it count.
+set via_layers {}
+proc nets_in_boxes {boxes} {
   set found {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
     foreach shape [path_shapes [$net getWire]] {
-      set corners [expr {[lindex $shape 0] eq "via" ? [lrange $shape 2 3] : [lrange $shape 2 5]}]
-      if {[llength $corners] == 2} { lappend corners {*}$corners }
-      if {[overlap $box $corners]} {
+      if {[lindex $shape 0] eq "via"} {
+        set via [lindex $shape 1]
+        if {![dict exists $::via_layers $via]} {
+          dict set ::via_layers $via [lsort -unique [lmap box [$via getBoxes] { [$box getTechLayer] getName }]]
+        }
+        set layers [dict get $::via_layers $via]
+        set corners [concat [lrange $shape 2 3] [lrange $shape 2 3]]
+      } else {
+        set layers [list [[lindex $shape 1] getName]]
+        set corners [lrange $shape 2 5]
+      }
+      set hit 0
+      foreach box $boxes {
+        set layer [lindex $box 4]
+        if {($layer eq "" || $layer in $layers) && [overlap $box $corners]} { set hit 1; break }
+      }
+      if {$hit} {
         dict set found [$net getName] $net
         break
       }
@@ -713,9 +727,26 @@ proc nets_near {inst margin} {
   return $found
 }
 
-# The held nets in markers that also name a rerouted net.
-proc held_in_markers {markers} {
+# Wired nets with a shape within `margin` of a cell.
+proc nets_near {inst margin} {
+  set bounds [$inst getBBox]
+  set box [list [expr {[$bounds xMin] - $margin}] [expr {[$bounds yMin] - $margin}] \
+    [expr {[$bounds xMax] + $margin}] [expr {[$bounds yMax] + $margin}]]
+  return [nets_in_boxes [list $box]]
+}
+
+# The held nets that markers on rerouted nets point to, each with the
+# marker's text. A held net that a marker names is taken. A marker that
+# names no held net can still stand against a held wire, since an
+# end-of-line keep-out names only the net of the line end, so the held
+# nets with a shape on its layer within `margin` of its box are taken for
+# it. Supply
+# nets are never taken.
+proc held_in_markers {markers margin} {
   set found {}
+  set boxes {}
+  set texts {}
+  set units [$::block getDbUnitsPerMicron]
   foreach marker $markers {
     lassign $marker type nets box
     set mine 0
@@ -723,12 +754,33 @@ proc held_in_markers {markers} {
       if {[dict exists $::rerouted $name]} { set mine 1 }
     }
     if {!$mine} continue
+    set named 0
     foreach name $nets {
       if {[dict exists $::rerouted $name]} continue
       set net [$::block findNet $name]
       if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
       if {$net eq "NULL"} { error "marker names net $name, which is not in the database" }
-      dict set found [$net getName] [list $type [join $nets ", "]]
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+      dict set found [$net getName] "$type between [join $nets {, }]"
+      set named 1
+    }
+    if {$named} continue
+    if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $box -> x0 y0 x1 y1 layer]} {
+      error "marker box not read: $box"
+    }
+    lappend boxes [list [expr {round($x0 * $units) - $margin}] [expr {round($y0 * $units) - $margin}] \
+      [expr {round($x1 * $units) + $margin}] [expr {round($y1 * $units) + $margin}] $layer]
+    lappend texts "$type on [join $nets {, }] at $box"
+  }
+  if {![llength $boxes]} { return $found }
+  dict for {name net} [nets_in_boxes $boxes] {
+    if {[dict exists $::rerouted $name] || [dict exists $found $name]} continue
+    lassign [wire_box [$net getWire]] a0 b0 a1 b1
+    foreach box $boxes text $texts {
+      if {[overlap $box [list $a0 $b0 $a1 $b1]]} {
+        dict set found $name $text
+        break
+      }
     }
   }
   return $found
@@ -748,9 +800,11 @@ proc held_in_markers {markers} {
 # corner-spacing markers in sign-off on round 2's first run, each between
 # a new wire and a held one). So each attempt is followed by the router's
 # check of the copied result around every rerouted net
-# (eco/check_routes.tcl), and a held net named with a rerouted one, there
-# or in the router's own markers, stays an ordinary net with its wire in
-# the next attempt, which the router may rip up and route again. Nets wired
+# (eco/check_routes.tcl, which keeps only markers that show at two tile
+# sizes). A held net that such a marker or one of the router's own points
+# to stays an ordinary net with its wire in the next attempt, which the
+# router may rip up and route again. The round ends when no marker on a
+# rerouted net points to a held net that is not ordinary already. Nets wired
 # within ECO_ACCESS_MARGIN of a cell whose pin has no access point lose
 # their wires. There are at most ECO_ROUTE_ATTEMPTS attempts.
 if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
@@ -761,6 +815,7 @@ if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
   set units [$block getDbUnitsPerMicron]
   set access_margin [expr {int([setting ECO_ACCESS_MARGIN 0.5] * $units)}]
   set check_margin [expr {int([setting ECO_CHECK_MARGIN 1.0] * $units)}]
+  set marker_margin [expr {int([setting ECO_MARKER_MARGIN 0.1] * $units)}]
   set threads [setting ECO_ROUTE_THREADS $::env(NUM_CORES)]
   set access 0
   set near {}
@@ -886,13 +941,22 @@ if {[dict size $rerouted] && [setting ECO_ROUTE 0] ne "1"} {
       error "the check of the routed ECO nets failed, see $::env(LOG_DIR)/6_0_eco_check_$attempt.log"
     }
     set checked [read_markers $::env(ECO_CHECK_DRC)]
-    summary "routing attempt %d: router's check in %d boxes, %d markers, in %d s" $attempt [llength $boxes] \
-      [llength $checked] [expr {[clock seconds] - $start}]
+    set file [open $::env(LOG_DIR)/6_0_eco_check_$attempt.log]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^ECO CHECK markers: (.*)$} $text -> counts]} {
+      error "the check of the routed ECO nets gave no marker counts, see $::env(LOG_DIR)/6_0_eco_check_$attempt.log"
+    }
+    summary "routing attempt %d: router's check in %d boxes, %d markers (%s), in %d s" $attempt [llength $boxes] \
+      [llength $checked] $counts [expr {[clock seconds] - $start}]
 
-    set held [held_in_markers [concat $markers $checked]]
+    set held {}
+    dict for {name text} [held_in_markers [concat $markers $checked] $marker_margin] {
+      if {![dict exists $near $name]} { dict set held $name $text }
+    }
     if {![dict size $held] || $attempt >= $attempts} break
-    dict for {name marker} $held {
-      summary "routing attempt %d: %s between %s, held net %s stays an ordinary net" $attempt {*}$marker $name
+    dict for {name text} $held {
+      summary "routing attempt %d: %s, held net %s stays an ordinary net" $attempt $text $name
       dict set near $name [shape_print [[$block findNet $name] getWire]]
     }
   }
