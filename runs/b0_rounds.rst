@@ -1,7 +1,7 @@
 B0 rounds
 =========
 
-The delivered B0 starts from the A0 database of release 1.2
+The delivered B0 starts from the A0 database of release 1.3
 (``runs/release.rst``), the closure ECO's result, and raises the periods to 1.111 ns (``clk``) and
 2.222 ns (``ctl_clk``). Each round is ``eco/roundN.tcl`` on the database
 that the round before left, run by ``make b0`` in the clean clone of that
@@ -166,6 +166,9 @@ start    -27.2 ps   -3,522 ps  +3.9 ps   0.317 ns   8.8%   n/a                  
 0 rel12  -33.1 ps   -4,554 ps  +5.4 ps   n/r        7.9%   n/a                   n/a     n/a       n/a
 1 rel12  n/r        n/r        n/r       n/r        9.0%   0 (0.00%)             0 (0%)  0         n/r
 2 rel12  +13.2 ps   0          +8.1 ps   0.275 ns   9.0%   162, 11.8 um2, 0.14%  0 (0%)  345       SIGNOFF PASS
+0 rel13  -34.0 ps   -4,116 ps  +4.7 ps   n/r        7.9%   n/a                   n/a     n/a       n/a
+1 rel13  n/r        n/r        n/r       n/r        9.0%   0 (0.00%)             0 (0%)  0         n/r
+2 rel13  +14.1 ps   0          +8.2 ps   0.281 ns   9.0%   178, 13.0 um2, 0.15%  0 (0%)  389       SIGNOFF PASS
 =======  =========  =========  ========  =========  =====  ====================  ======  ========  ===============
 
 The start row is the round's own timing of the A0 database at 1.111 ns;
@@ -194,6 +197,16 @@ under 8 ps (9 scan inputs, 15 from input ports) and 138 on paths from
 input ports under 14 ps, far more than the 18 of release 1.1, since many
 more port paths of this build read under 14 ps in the round's timing. It
 rerouted 345 nets in three routing attempts.
+
+The rel13 rows are release 1.3's build (``runs/release.rst``), whose round
+2 is the delivered B0. Its row 0 is the round's own timing of that A0 at
+1.111 ns (420 failing endpoints). Round 1 swapped 649 cells. Round 2 met
+every target: hold +8.2 ps at FF (the scan input of
+``u_fill.release_entries[1]``), worst slew 0.281 ns, setup +14.1 ps with
+TNS 0, 0 moved, SLVT 9.0%. Its 178 cells are all hold buffers: 31 from hold
+repair on the endpoints under 8 ps (11 scan inputs, 19 from input ports, 1
+other) and 147 on paths from input ports under 14 ps. It rerouted 389 nets
+in three routing attempts, with the check of ``runs/eco_false_markers.rst``.
 
 First round 2 trial
 -------------------

@@ -65,6 +65,12 @@ release 1.2, B0 round 1    ECO           +13.2     0         +5.4   n/r       n/
 release 1.2, B0 round 2    sign-off      +13.2     0         +8.1   n/r       0    8,582      b0_rounds.rst
 release 1.2, A0            release       +10.6     0         +6.2   n/r       0    8,570      release.rst
 release 1.2, B0 round 2    release       +13.2     0         +8.1   n/r       0    8,582      release.rst
+clean 293e322, A0          global route  +20.2     0         +9.8   0         n/r  8,569      eco_false_markers.rst
+clean 293e322, A0          detail route  n/r       n/r       n/r    0         0    8,569      eco_false_markers.rst
+clean 293e322, A0          sign-off      +9.7      0         +5.6   n/r       0    8,570      eco_false_markers.rst
+clean 293e322, B0 round 2  ECO route     +14.2     0         +8.2   n/r       n/r  8,583      eco_false_markers.rst
+release 1.3, A0            sign-off      +9.7      0         +5.6   n/r       0    8,570      release.rst
+release 1.3, B0 round 2    sign-off      +14.1     0         +8.2   n/r       0    8,583      release.rst
 =========================  ============  ========  ========  =====  ========  ===  =========  ===========================
 
 Area is the cell area with scan flops, without macros (4,868 um2) and taps.
@@ -103,3 +109,8 @@ The release 1.2 rows are the build of the mended RTL. Its "A0 no repair"
 row is the sign-off of the closure ECO without design repair, which
 failed on slew (40 pins over 0.32 ns at SS), and its final stage row the
 flow's own timing before the closure ECO.
+The clean 293e322 rows are ``make signoff`` from a clean clone of that
+commit. Its B0 round 2 row is the ECO session's timing; the round stopped
+on a false marker of the ECO routing check, one marker on rerouted nets
+after three attempts. The release 1.3 rows are ``make signoff`` with the
+mended check on that build's routed database, which gave the same A0.

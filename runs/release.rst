@@ -423,3 +423,83 @@ After release 1.2's build, ``.ci/run`` took 348 s in a fresh clone of
 commit ``c3c4b6d`` with an empty HOME on the otherwise idle machine of
 that build.
 
+
+Release 1.3
+-----------
+
+Release 1.3 carries the mended ECO routing check (``runs/eco_false_markers.rst``)
+into both databases. Its A0 was built from the RTL to detailed routing by
+``make signoff`` in a clean clone of commit ``293e322``, with nothing else
+on the machine, whose closure ECO and A0 sign-off passed and whose B0 round
+2 stopped on a false marker of the old check. ``make signoff
+SIGNOFF_FLAGS=--record`` at commit ``7f8a608``, on that build's database,
+kept the stages to detailed routing, whose inputs had not changed, and
+redid the rest, exit 0:
+
+* Clean build of ``293e322``: start 13:10 UTC on 22 December, synthesis
+  to global routing 16 min (setup +20.2 ps and hold +9.8 ps at global
+  routing, no overflow), detailed routing 36 min at 12 threads (7
+  iterations, 19,435 violations after the first and 0 after the last,
+  502,282 um of wire, 25.9 GB at the peak). The closure ECO's session
+  read setup +9.9 ps and hold 0.0 ps on the final database.
+* ``make signoff`` at ``7f8a608``: 15:36 to 17:12 UTC, with a clean clone
+  of the same commit beside it until the kernel killed that clone's
+  detailed routing for memory at 16:10. Threads as for release 1.2.
+
+.. code-block:: text
+
+    SIGNOFF PASS akermanite_fq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS akermanite_fq_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote ``runs/signoff.csv`` (18 figures for A0, 19 for B0),
+which is committed from this run. Every own check in the target passed:
+FLOORPLAN CHECK, ROUTED CHECK at both corners (with the clk spread as a
+listed miss), VIEWS CHECK of A0 and of round 2, CROSSING PASS, RESET
+XCHECK, SCAN SHIFT of A0's and of round 2's netlist (16 chains) and ECO
+CHECK.
+
+=====================  ==================================  ==================================
+figure                 A0, 865 MHz                         B0 round 2, 900 MHz
+=====================  ==================================  ==================================
+setup at SS            +9.7 ps, TNS 0                      +14.1 ps, TNS 0
+hold at FF             +5.6 ps (scan input)                +8.2 ps (scan input)
+worst slew             0.2813 ns at FF (``_098817_/C1``)   0.2813 ns at FF (``_098817_/C1``)
+SLVT share             7.9%                                9.0%
+IR drop VDD / VSS      2.27% / 1.77%                       2.33% / 1.83%
+power (workload, TT)   54.9 mW                             56.5 mW
+cells                  61,014                              61,192 (178 added, 0.15%)
+DRC windows            57 of 285, 0 markers judged         57 of 285, 0 markers judged
+=====================  ==================================  ==================================
+
+A0's worst setup path is ``u_lookup.demand_addr[25]`` to
+``u_lookup.g_entry[19].u_entry.addr[14]``, and its worst hold
+``u_counters.snapshot[344]`` into the scan input of
+``u_counters.snapshot[410]``. B0's worst setup path is
+``u_lookup.demand_addr[4]`` to ``u_lookup.waiter_write_slot[1]``, and its
+worst hold ``u_fill.release_entries[16]`` into the scan input of
+``u_fill.release_entries[1]``. The closure ECO added the same 11 cells as
+release 1.2's and routed 24 nets (22 touched, 2 beside markers) in two
+attempts. Round 1 started from setup -34.0 ps with 420 failing endpoints
+at 1.111 ns and swapped 649 cells. Round 2 found no net over 290 ps, put
+31 hold buffers on the endpoints under 8 ps at FF (11 scan inputs, 19 from
+input ports, 1 other) and 147 more on paths from input ports under 14 ps,
+and routed 389 nets (356 touched, 33 beside markers) in three attempts.
+``make check-eco`` counted 61,782 A0 nets with their wire kept and 208
+rerouted with a reason (178 touched, 30 router marker). B0 passed the
+frozen check, and equivalence and mutants read as in release 1.2 (44
+points on random cycles, 28 of 30 mutants caught, survivors 8 and 14).
+
+``make report-crossing`` read ``ctl_clk`` allowed from 68.0 ps before
+``clk`` to 0.8 ps after it at A0's pins, and to 9.1 ps after it at B0's.
+A0's late side is the hold of ``u_throttle.toggle_seen`` at FF in the
+views' timing, 1.5 ps less than in release 1.2's build. B0's late side
+is ``u_csr.axi_rdata[31]``, and B0 keeps the same driver at the data input
+of ``u_throttle.toggle_seen``; where B0 gains on that path was not traced.
+``make check-routed`` read the clk
+arrivals spreading 111.6 ps at SS and 66.9 ps at FF (``signoff/pending``).
+
+.. image:: release13_a0.png
+   :width: 420
+
+A0's GDS of this build, M2 to M7, drawn by ``flow/gds_image.py`` on the
+``eco`` variant's ``6_final.gds``.
