@@ -325,9 +325,11 @@ measured before and after on the same placement or in the next A0 run.
        wire. A macro input that misses hold takes its clock earlier through
        SLVT buffers on the macro's own clock line. A round that needs new
        wires routes them in a session of its own with every other net held
-       as special metal, checks the copied wires with the router's checker,
-       and routes again, as ordinary nets, the held nets named in a marker
-       with a new wire. Round 2 adds its buffers that way.
+       as special metal, checks the copied wires with the router's checker
+       at two tile sizes, and routes again, as ordinary nets, the held nets
+       named in or lying beside a marker with a new wire. Round 2 adds its
+       buffers that way.
      - ``make check-eco`` (``signal_wires``, seen to fail on the trial that
        extracted and on a planted removed wire), ``runs/eco_routing.rst``,
-       sign-off of round 2 (``runs/b0_rounds.rst``)
+       ``runs/eco_false_markers.rst``, sign-off of round 2
+       (``runs/b0_rounds.rst``)

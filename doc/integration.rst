@@ -28,11 +28,14 @@ pins, and its Liberty model can't show the paths between the two domains.
 The chip must therefore bring both to our pins with nearly equal latency. A
 later ``ctl_clk`` takes from the hold slack of the paths from ``clk`` to
 ``ctl_clk`` and from the setup slack of the paths back, and an earlier one
-the other way round. Timed with the views' own extraction, both delivered
-databases take ``ctl_clk`` from 66.6 ps before ``clk`` to 2.3 ps after it.
-The late side is set by the hold of ``u_throttle.toggle_seen`` at FF, and
-the early side by the hold of ``u_counters.last_cycle`` at FF. ``make
-report-crossing`` prints the worst slack each way at each corner.
+the other way round. Timed with the views' own extraction, the delivered
+A0 takes ``ctl_clk`` from 68.0 ps before ``clk`` to 0.8 ps after it, and
+B0 from 68.0 ps before to 9.1 ps after. A0's late side is set by the hold
+of ``u_throttle.toggle_seen`` at FF, B0's by that of
+``u_csr.axi_rdata[31]``, and the early side of both by the hold of
+``u_counters.last_cycle`` at FF. The late side moves between builds (2.3
+ps on A0 in release 1.2's build). ``make report-crossing`` prints the
+worst slack each way at each corner.
 
 Both clocks must run while either reset is asserted, because the resets act
 through synchronizers. In scan shift both run at 10 ns, in phase.
@@ -163,8 +166,10 @@ A0         1.156 ns    55.0 mW     2.26%     1.77%
 B0         1.111 ns    56.5 mW     2.33%     1.82%
 =========  ==========  ==========  ========  ===========
 
-These are sign-off's estimates on A0 run 2 and B0 round 1, and release
-1.1's build (A0 and B0 round 2) gave the same figures to these digits. The drop in the
+These are sign-off's estimates on A0 run 2 and B0 round 1. Later builds
+gave the same figures within 0.01 points of drop and 0.1 mW of power (A0
+54.9 mW, 2.27% and 1.77%, and B0 round 2 56.5 mW, 2.33% and 1.83%, in
+release 1.3's build). The drop in the
 chip's grid up to our M9 pins adds to the block's, so the chip must keep its
 own share within what is left of its total limit after the block's
 figure.
@@ -271,8 +276,9 @@ after two timing ECO rounds:
   and of paths from input ports, and slew buffers split the loads of a net.
   They are placed without moving any other instance. Only the nets that the
   round touches are rerouted, together with any held net that the router or
-  its check names in a marker with a new wire, or that runs beside a cell
-  with a pin that the router cannot reach. ``make check-eco`` lists each
+  its check names in a marker with a new wire or that lies beside such a
+  marker, and any that runs beside a cell with a pin that the router cannot
+  reach. ``make check-eco`` lists each
   rerouted net with its reason.
 
 The logic function, pins, outline, macros, power grid and clock tree

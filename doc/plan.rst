@@ -859,8 +859,8 @@ Round 1 swaps Vt only, which keeps every wire, and ``make check-eco``
 holds that every net keeps its wire unless the ECO rerouted it and
 recorded why. Round 2 adds buffers for margin, and its new nets are routed
 in a session of their own in which every other net is held as fixed
-metal, then checked with the router's checker around every new wire
-(``runs/eco_routing.rst``). On A0 run 2 one round of 601 swaps met 1.111 ns.
+metal, then checked with the router's checker around every new wire at
+two tile sizes (``runs/eco_routing.rst``, ``runs/eco_false_markers.rst``). On A0 run 2 one round of 601 swaps met 1.111 ns.
 
 What rests on estimates
 -----------------------

@@ -13,18 +13,19 @@ entries and ten SRAM macros.
 The floorplan picture is written by `make report-floorplan`
 (`flow/floorplan_image.py`) from the A0 closure run's placement.
 
-The block is **signed off** for both steppings. Release 1.2's build
-(`runs/release.rst`), from a clean clone with the locked limits beside it,
-ended in `make signoff SIGNOFF_FLAGS=--record` at commit `1c3cb37` (exit
-0), which gave **SIGNOFF PASS** for `akermanite_fq` (A0, 865 MHz, 28
-checks passed) and for `akermanite_fq_b0` (B0 round 2, 900 MHz, 29
-passed), and every one of our own checks in that target passed. The build
-was not one invocation: the first steps stopped on two faults of the
-closure ECO's settings, and each later step reused the routed database of
-the first. `signoff run --release` then gave SIGNOFF PASS on both
-configurations, and DRC draws with four other seeds passed on both
-databases (`runs/release.rst`). `signoff/pending` lists one miss of our
-own, the `clk` arrival spread (`clock_skew`, below).
+The block is **signed off** for both steppings. Release 1.3's build
+(`runs/release.rst`) gave **SIGNOFF PASS** for `akermanite_fq` (A0, 865
+MHz, 28 checks passed) and for `akermanite_fq_b0` (B0 round 2, 900 MHz,
+29 passed) in `make signoff SIGNOFF_FLAGS=--record` at commit `7f8a608`
+(exit 0), and every one of our own checks in that target passed. Its
+database to detailed routing came from `make signoff` in a clean clone of
+commit `293e322`, whose B0 round 2 had stopped on a false marker of the
+ECO routing check (`runs/eco_false_markers.rst`); the flow's inputs to
+routing are the same at both commits, so make kept those stages. `make
+signoff` has not yet run in one invocation from a clean checkout of
+`7f8a608`: the attempt beside this build was killed by the kernel for
+memory. `signoff/pending` lists one miss of our own, the `clk` arrival
+spread (`clock_skew`, below).
 
 The A0 database is the routed design after the closure ECO, which swaps
 cells for their SLVT twins, buffers nets near the slew limit and paths
@@ -32,38 +33,39 @@ from input ports with under 6 ps of hold, and routes the new nets with
 every other wire held. B0 round 1 is one ECO round of Vt swaps on it, and
 B0 round 2 (`eco/round2.tcl`) adds hold buffers for margin and routes
 their nets the same way. The ECO stage routes in a session of its own
-that holds every other net as fixed special metal; the router's checker
-then looks at the copied wires, and a held net named in a marker with a
-new wire is routed again as an ordinary net (`runs/eco_routing.rst`).
+that holds every other net as fixed special metal. The router's checker
+then looks at the copied wires at two tile sizes, and a held net named in
+or lying beside a marker with a new wire is routed again as an ordinary
+net (`runs/eco_routing.rst`, `runs/eco_false_markers.rst`).
 Detailed routing does not repeat between builds here
 (`runs/route_repeat.rst`), so each build's figures after routing differ by
 a few picoseconds.
 
 ## Targets and results
 
-Figures are from release 1.2's build (commit `1c3cb37`,
-`runs/release.rst`), timed by `signoff run` (SS, 5% OCV, extracted
-parasitics). Figures in brackets are those of release 1.1's build
-(`883cdf8`, the RTL before its two mends), which shows the spread between
-builds. B0 is round 2 of that build, on its round 1 (649 Vt swaps).
+Figures are from release 1.3's build (`runs/release.rst`), timed by
+`signoff run` (SS, 5% OCV, extracted parasitics). Figures in brackets are
+those of release 1.2's build (`1c3cb37`, the same RTL), which shows the
+spread between builds. B0 is round 2 of that build, on its round 1 (649 Vt
+swaps).
 
 | target | specification | A0, 865 MHz | B0, 900 MHz |
 |---|---|---|---|
-| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup +10.6 ps, TNS 0 (+10.4 ps) | setup +13.2 ps, TNS 0 (+13.9 ps) |
-| hold | 8 ps uncertainty, met at FF | +6.2 ps on a scan input (+4.2 ps) | +8.1 ps on a scan input (+7.6 ps) |
-| control clock | half the core clock, synchronous | no miss on ctl_clk paths; mean insertion 21.2 ps after clk's at SS, 5.6 ps at FF (final extraction) | tree frozen |
-| clk to ctl_clk skew at the pins | integration notes: nearly equal latency at the pins | ctl_clk from 66.6 ps early to 2.3 ps late, from the views' timing of the paths between the domains (`make report-crossing`) | the same |
-| clock skew | plan: clk arrivals spread at most 90 ps at SS, 50 ps at FF | **missed**: 111.5 ps at SS, 66.8 ps at FF (final extraction), set by the SRAMs, which are clocked early for hold; the flops alone spread 55.6 and 35.0 ps (`signoff/pending`) | tree frozen |
-| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner (worst slew 0.275 ns at FF against 0.32; 0.294 ns) | pass (worst slew 0.275 ns at FF; 0.274 ns) |
+| core clock | 1.156 ns / 1.111 ns at SS 0.63 V 100 C, 5% OCV | setup +9.7 ps, TNS 0 (+10.6 ps) | setup +14.1 ps, TNS 0 (+13.2 ps) |
+| hold | 8 ps uncertainty, met at FF | +5.6 ps on a scan input (+6.2 ps) | +8.2 ps on a scan input (+8.1 ps) |
+| control clock | half the core clock, synchronous | no miss on ctl_clk paths; mean insertion 21.8 ps after clk's at SS, 6.1 ps at FF (final extraction) | tree frozen |
+| clk to ctl_clk skew at the pins | integration notes: nearly equal latency at the pins | ctl_clk from 68.0 ps early to 0.8 ps late, from the views' timing of the paths between the domains (`make report-crossing`) | from 68.0 ps early to 9.1 ps late |
+| clock skew | plan: clk arrivals spread at most 90 ps at SS, 50 ps at FF | **missed**: 111.6 ps at SS, 66.9 ps at FF (final extraction), set by the SRAMs, which are clocked early for hold; sign-off's skew of the flops alone 55.8 ps at SS (`signoff/pending`) | tree frozen |
+| slew, capacitance, port buffers | limits of the kit, a buffer on every port | pass in both modes at every corner (worst slew 0.281 ns at FF against 0.32; 0.275 ns) | pass (worst slew 0.281 ns at FF; 0.275 ns) |
 | scan shift | 100 MHz, full scan, 16 chains | 8,898 scan flops; shift simulation passes through all chains of the final netlist | passes on the B0 netlist |
 | outline | 1.3 to 1 at 52%, die 26,100 to 26,650 um2 | die 143.424 x 185.76 um (26,642 um2), 51.8% at floorplan, 53.2% after routing | frozen |
 | pins | tp_ and db_ west, ms_ east, control south | floorplan check passes | frozen |
-| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band; detailed routing 0 violations | frozen; 345 nets rerouted (181 A0 wires changed, each with its reason), 61,809 A0 wires kept |
+| routing layers | M2 to M7, a third of M7 reserved | 5 bands, 33.5% of the width, no wire in a band; detailed routing 0 violations | frozen; 389 nets rerouted (208 A0 wires changed, each with its reason), 61,782 A0 wires kept |
 | SLVT share | at most 35% of cells | 7.9% | 9.0% |
 | static IR drop | 3% per rail | 2.27% VDD, 1.77% VSS, at the waiter macros (estimate: SRAM power from the specification's figures) | 2.33% VDD, 1.83% VSS (estimate) |
 | power | | 54.9 mW on the workload (estimate) | 56.5 mW on the workload at 900 MHz (estimate) |
-| DRC and LVS | no error beyond a stock block's | pass (DRC in five draws covering 155 of 285 windows, every draw passing, `runs/release.rst`) | pass (DRC in five draws covering 154 of 285 windows) |
-| cells | about 50,000 | 58,103 synthesized, 61,014 placed and routed | 162 added in round 2 (11.8 um2, 0.14% of the A0 cell area, all hold buffers: 24 from hold repair of the endpoints under 8 ps, 9 of them scan inputs, and 138 on paths from input ports under 14 ps), 649 swapped in round 1, 0% moved |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on sign-off's default 57 of 285 windows; release 1.2's A0 passed five draws covering 155) | pass (DRC on 57 of 285 windows; release 1.2's B0 passed five draws covering 154) |
+| cells | about 50,000 | 58,103 synthesized, 61,014 placed and routed | 178 added in round 2 (13.0 um2, 0.15% of the A0 cell area, all hold buffers: 31 from hold repair of the endpoints under 8 ps, 11 of them scan inputs, and 147 on paths from input ports under 14 ps), 649 swapped in round 1, 0% moved |
 | demand lookups | 1 per cycle | `bench_lookup_rate_pct` 100 | same RTL |
 | prefetch admissions | 1 per cycle | `bench_admit_rate_pct` 100 | same RTL |
 | fill lines | 1 per 2 cycles | `bench_fill_rate_pct` 50 | same RTL |
@@ -89,13 +91,15 @@ the RTL except at those 44 points.
 Known weaknesses, none of which fails a check:
 
 * Margins at A0 move between builds: hold +3.6 to +6.2 ps at FF over the
-  last four builds (the notes of `signoff help closing` report hold inside
+  last five builds (the notes of `signoff help closing` report hold inside
   a block reading 4 to 6 ps worse in flat timing at a top), worst slew
-  0.275 to 0.317 ns against 0.32 ns, setup +10.4 to +16.5 ps. Release
-  1.2's A0 needed the closure ECO's slew repair on one net of 99 loads.
-* The block takes `ctl_clk` at most 2.3 ps after `clk` at its pins. That
-  figure is the views' own timing of `u_throttle.toggle_seen` at FF.
-  Sign-off, with its own extraction, reads no hold under +6.2 ps anywhere
+  0.275 to 0.317 ns against 0.32 ns, setup +9.7 to +16.5 ps. In release
+  1.2's and 1.3's A0 the closure ECO's slew repair split one net of 99
+  loads.
+* The block takes `ctl_clk` at most 0.8 ps after `clk` at A0's pins and
+  9.1 ps at B0's. That figure is the views' own timing, of
+  `u_throttle.toggle_seen` at FF for A0 (2.3 ps in release 1.2's build).
+  Sign-off, with its own extraction, reads no hold under +5.6 ps anywhere
   in the block, but it does not report the paths between the domains by
   themselves.
 * The ECO session times paths from input ports 5.5 ps better at FF than
@@ -105,27 +109,33 @@ Known weaknesses, none of which fails a check:
   and get the ordinary margins, and the worst hold in sign-off is such a
   path.
 * ECO routing converges by attempts: each held net that the router's
-  check names with a new wire is routed again as an ordinary net (three
-  attempts for the closure ECO and for round 2 in release 1.2). The branch
-  that frees nets for a pin without access point has not run.
-* The router's check of an ECO round merges boxes around the rerouted
-  wires. Release 1.2's round 2 checked 324 nets in 21 to 31 boxes, but a
-  trial of 232 nets (t4b) took 38 GB and was killed
-  (`runs/eco_routing.rst`). The check's markers on held wires alone (325
-  on that round, mostly end-of-line rules at the box edges) are listed and
-  not judged; sign-off's routing and DRC checks judge the result.
-* Release 1.2 was built in four steps, not one invocation; the last
-  reused the routed database of the first, whose inputs had not changed.
-* DRC has run on 155 of the 285 windows of release 1.2's A0 and
-  154 of B0's, over five draws each; the other windows have not
-  been checked.
+  check names with a new wire is routed again as an ordinary net (two
+  attempts for the closure ECO and three for round 2 in release 1.3). The
+  branch that frees nets for a pin without access point has not run, and
+  the one that frees held nets beside a marker that names none has run
+  only on planted markers.
+* The router's check of an ECO round runs at tiles of 16 and 25 um and
+  keeps the markers that both report; the checker's false markers lie on
+  lines that move with the tile size (`runs/eco_false_markers.rst`). Each
+  check took up to 11 minutes on round 2. It merges boxes around the
+  rerouted wires, and a trial of 232 nets (t4b) took 38 GB in the earlier
+  check and was killed (`runs/eco_routing.rst`). Markers between held
+  wires alone are listed and not judged; sign-off's routing and DRC checks
+  judge the result.
+* `make signoff` has not run in one invocation from a clean checkout of
+  the commit that mended the check. Release 1.3's A0 came from such a run
+  of the commit before it, whose flow inputs to routing are the same.
+* DRC has run on sign-off's default 57 of the 285 windows of release
+  1.3's databases. Release 1.2's A0 and B0 passed five draws covering 155
+  and 154 windows; the other windows have not been checked.
 * Detailed routing does not repeat between builds of the same inputs
   (`runs/route_repeat.rst`), so every figure after it is that of one
-  build.
+  build, and another build can meet other routing markers in its ECO
+  rounds.
 * The B0 limits file is our own, since the locked limits cover A0 only.
 
 Two of the 30 mutants in sign-off's draw survive the bench in release
-1.2's runs, and no port behaviour can show them:
+1.3's runs, as in release 1.2's, and no port behaviour can show them:
 
 * a fill buffer enable held at 1, which only adds reads, while the buffer's
   output is used only in the cycle after a drain read,
