@@ -29,13 +29,10 @@ proc read_report {path} {
 
 # TILE SIZES
 # The checker works in tiles of 7 by 7 GCells and reports false markers on
-# lines about 4 um either side of each tile edge. At the flow's GCells
-# (tiles of 3.99 um) the clean A0 routing read 220 such markers in the four
-# boxes around the closure ECO's nets, and one between two rerouted nets
-# stopped B0 round 2. So every box is checked at tiles of 16 and 25 um,
-# whose lines of false markers stay at least 0.8 um apart inside the die,
-# and a marker counts only where both checks report it with the same type,
-# layer and nets.
+# lines about 4 um either side of each tile edge, which no routing clears.
+# So every box is checked at tiles of 16 and 25 um, whose lines of false
+# markers stay at least 0.8 um apart inside the die, and a marker counts
+# only where both checks report it with the same type, layer and nets.
 set grid [$block getGCellGrid]
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
