@@ -159,11 +159,17 @@ took 23 to 87 s, partly because sign-off of A0 ran beside them.
 What was not run
 ----------------
 
-* ``make signoff`` has not run in one invocation from a clean checkout of
-  ``7f8a608``. A clean clone of it was started beside the run above, and
-  the kernel killed its detailed routing for memory (22.6 GB at 80% of the
-  first iteration, with A0's sign-off and B0 round 1 beside it). Detailed
-  routing parts between builds, so another build can meet other markers.
+* ``make signoff`` has not run to its end in one invocation from a clean
+  checkout of the mended check. Two clean clones were started beside the
+  runs of this record, of ``7f8a608`` at 15:36 and of ``7eeb37d`` at
+  17:19 UTC (a third, of ``83dadae``, was stopped by hand after three
+  minutes, when a comment changed). The kernel killed the detailed routing
+  of both for memory: the first at 22.6 GB in 80% of the first iteration,
+  beside A0's sign-off and B0 round 1, and the second at 24.1 GB early in
+  the second iteration (19,512 violations after the first), beside the
+  release runs, although a watchdog in the session had paused it for 8
+  minutes while memory was short. Detailed routing parts between builds,
+  so another build can meet other markers.
 * The rule for markers that name no held net has only run on planted
   markers. No round of this build needed it.
 * The databases of the two machines that first stopped were not seen here.

@@ -503,3 +503,29 @@ arrivals spreading 111.6 ps at SS and 66.9 ps at FF (``signoff/pending``).
 
 A0's GDS of this build, M2 to M7, drawn by ``flow/gds_image.py`` on the
 ``eco`` variant's ``6_final.gds``.
+
+Release runs of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+After the build, in the same checkout, ``signoff run --release`` ran on
+both configurations at four jobs each, first on the working tree of
+``7f8a608`` with this record being written and then at ``7eeb37d``. The
+commits between them change documents, run records, the pending row's
+figures and one comment of ``eco/check_routes.tcl``. The first pair
+(17:14 UTC) failed gatesim only: the compile of each gate-level bench was
+ended by signal 15, which this workspace sent while it stopped another
+run's compiler processes by name. Every other check of that pair passed,
+the record check with 20 of 20 and 21 of 21 items. The second pair
+(17:45 to 18:21 UTC) ran beside a clean clone's detailed routing:
+
+.. code-block:: text
+
+    signoff run signoff/akermanite_fq.toml -D flow=build/flow -D variant=eco -j 4 --release --out ...
+    signoff run signoff/akermanite_fq_b0.toml -D flow=build/flow -D b0=build/b0 -D round=round2 -j 4 --release --out ...
+    SIGNOFF PASS akermanite_fq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS akermanite_fq_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check passed (2 of 2 and 1 of 1 items), and the record check
+compared each run's figures with ``runs/signoff.csv`` from the build (20 of
+20 and 21 of 21 items). DRC ran on sign-off's default 57 of 285 windows
+only; no draw with another seed has run on these databases.

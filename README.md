@@ -21,11 +21,12 @@ MHz, 28 checks passed) and for `akermanite_fq_b0` (B0 round 2, 900 MHz,
 database to detailed routing came from `make signoff` in a clean clone of
 commit `293e322`, whose B0 round 2 had stopped on a false marker of the
 ECO routing check (`runs/eco_false_markers.rst`); the flow's inputs to
-routing are the same at both commits, so make kept those stages. `make
-signoff` has not yet run in one invocation from a clean checkout of
-`7f8a608`: the attempt beside this build was killed by the kernel for
-memory. `signoff/pending` lists one miss of our own, the `clk` arrival
-spread (`clock_skew`, below).
+routing are the same at both commits, so make kept those stages. `signoff
+run --release` then gave SIGNOFF PASS on both configurations. `make
+signoff` has not yet run to its end in one invocation from a clean
+checkout of the mended check (`runs/eco_false_markers.rst`).
+`signoff/pending` lists one miss of our own, the `clk` arrival spread
+(`clock_skew`, below).
 
 The A0 database is the routed design after the closure ECO, which swaps
 cells for their SLVT twins, buffers nets near the slew limit and paths
@@ -122,9 +123,11 @@ Known weaknesses, none of which fails a check:
   check and was killed (`runs/eco_routing.rst`). Markers between held
   wires alone are listed and not judged; sign-off's routing and DRC checks
   judge the result.
-* `make signoff` has not run in one invocation from a clean checkout of
-  the commit that mended the check. Release 1.3's A0 came from such a run
-  of the commit before it, whose flow inputs to routing are the same.
+* `make signoff` has not run to its end in one invocation from a clean
+  checkout of the commit that mended the check; two such runs were killed
+  by the kernel for memory in detailed routing, beside other runs.
+  Release 1.3's A0 came from such a run of the commit before it, whose
+  flow inputs to routing are the same.
 * DRC has run on sign-off's default 57 of the 285 windows of release
   1.3's databases. Release 1.2's A0 and B0 passed five draws covering 155
   and 154 windows; the other windows have not been checked.
@@ -158,11 +161,12 @@ placement, fails on an unconstrained endpoint, an unmatched constraint, an
 illegal macro or an unconnected supply, runs `signoff run --early` on the
 placed database and holds the layout to the floorplan and scan targets.
 It then shifts patterns through all 16 scan chains of the placed netlist.
-On an otherwise idle machine, with an empty HOME and a fresh clone,
-`.ci/run` took 348 s at commit `c3c4b6d` (after release 1.2's build,
-`runs/release.rst`), 860 s at commit `5ffabce` on the slower machine of
-release 1.1's build, and 1,196 s at commit `511271e`, when the parts ran
-one after another.
+With an empty HOME and a fresh clone, `.ci/run` passed in 483 s at
+commit `7eeb37d`, beside a detailed routing and two sign-off runs. On an
+otherwise idle machine it took 348 s at commit `c3c4b6d` (after release
+1.2's build, `runs/release.rst`), 860 s at commit `5ffabce` on the slower
+machine of release 1.1's build, and 1,196 s at commit `511271e`, when the
+parts ran one after another.
 
 | command | what it does |
 |---|---|
