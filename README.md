@@ -161,9 +161,10 @@ placement, fails on an unconstrained endpoint, an unmatched constraint, an
 illegal macro or an unconnected supply, runs `signoff run --early` on the
 placed database and holds the layout to the floorplan and scan targets.
 It then shifts patterns through all 16 scan chains of the placed netlist.
-With an empty HOME and a fresh clone, `.ci/run` passed in 483 s at
-commit `7eeb37d`, beside a detailed routing and two sign-off runs. On an
-otherwise idle machine it took 348 s at commit `c3c4b6d` (after release
+With an empty HOME and a fresh clone, `.ci/run` passed in 322 s at
+commit `108b500` on an otherwise idle machine, and in 483 s at `7eeb37d`
+beside a detailed routing and two sign-off runs. On an idle machine it
+took 348 s at commit `c3c4b6d` (after release
 1.2's build, `runs/release.rst`), 860 s at commit `5ffabce` on the slower
 machine of release 1.1's build, and 1,196 s at commit `511271e`, when the
 parts ran one after another.
